@@ -10,26 +10,26 @@ bit for bit, and the testbench checks against the model.
 Ports
 -----
 
-=================== ===== ====== ========== ==========================================
-Port                Dir   Width  Clock      Function
-=================== ===== ====== ========== ==========================================
-``clk_servo``       in    1                 servo clock, 140 MHz
-``rst_servo_n``     in    1                 servo domain reset, active low
-``servo_sample0..3`` in   8      clk_servo  two's-complement ADC sample of channel N
-``servo_valid``     in    4      clk_servo  bit N qualifies ``servo_sampleN``
-``clk_fabric``      in    1                 fabric clock, 100 MHz, asynchronous
-``rst_fabric_n``    in    1                 fabric domain reset, active low
-``fab_in_data``     in    64     clk_fabric inbound word
-``fab_in_valid``    in    1      clk_fabric inbound word present
-``fab_in_ready``    out   1      clk_fabric inbound word accepted when both are high
-``fab_out_data``    out   64     clk_fabric outbound word
-``fab_out_valid``   out   1      clk_fabric outbound word present
-``fab_out_ready``   in    1      clk_fabric outbound word taken when both are high
-``test_mode``       in    1                 test mode, low in functional use
-``scan_enable``     in    1                 scan shift enable, low in functional use
-``scan_in``         in    8                 scan chain inputs
-``scan_out``        out   8                 scan chain outputs
-=================== ===== ====== ========== ==========================================
+==================== ===== ====== ========== ==========================================
+Port                 Dir   Width  Clock      Function
+==================== ===== ====== ========== ==========================================
+``clk_servo``        in    1                 servo clock, 140 MHz
+``rst_servo_n``      in    1                 servo domain reset, active low
+``servo_sample0..3`` in    8      clk_servo  two's-complement ADC sample of channel N
+``servo_valid``      in    4      clk_servo  bit N qualifies ``servo_sampleN``
+``clk_fabric``       in    1                 fabric clock, 100 MHz, asynchronous
+``rst_fabric_n``     in    1                 fabric domain reset, active low
+``fab_in_data``      in    64     clk_fabric inbound word
+``fab_in_valid``     in    1      clk_fabric inbound word present
+``fab_in_ready``     out   1      clk_fabric inbound word accepted when both are high
+``fab_out_data``     out   64     clk_fabric outbound word
+``fab_out_valid``    out   1      clk_fabric outbound word present
+``fab_out_ready``    in    1      clk_fabric outbound word taken when both are high
+``test_mode``        in    1                 test mode, low in functional use
+``scan_enable``      in    1                 scan shift enable, low in functional use
+``scan_in``          in    8                 scan chain inputs
+``scan_out``         out   8                 scan chain outputs
+==================== ===== ====== ========== ==========================================
 
 Samples have no back-pressure. A sample is taken on every rising edge of
 ``clk_servo`` at which its ``servo_valid`` bit is high. Both links transfer one
@@ -170,17 +170,17 @@ least the gap setting, where Tprev is the time of the previous peak. Starting a
 new burst closes the current one with its stripe count (the count saturates at
 7). The framer then moves as follows, on each closed burst:
 
-========= ====================================== ===========================
-State     Closed burst                           Next state
-========= ====================================== ===========================
-HUNT      4 stripes, and the one before it also 4 A
-HUNT      anything else                          HUNT
-A         5 stripes                              B
-B         5 stripes                              C
-C         4 stripes                              D
-D         4 stripes                              A
-A to D    any other count                        HUNT, with a frame error
-========= ====================================== ===========================
+========= ============================================ ==========================
+State     Closed burst                                 Next state
+========= ============================================ ==========================
+HUNT      4 stripes, after a closed burst of 4 stripes A
+HUNT      anything else                                HUNT
+A         5 stripes                                    B
+B         5 stripes                                    C
+C         4 stripes                                    D
+D         4 stripes                                    A
+A to D    any other count                              HUNT, with a frame error
+========= ============================================ ==========================
 
 The peak that starts a burst is stripe 0 of the new state's burst. Each peak
 gets a 5-bit stripe index: the burst (A = 0, B = 1, C = 2, D = 3) in bits 4:3

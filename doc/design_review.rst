@@ -1,0 +1,187 @@
+Shantou-TBS design review
+=========================
+
+The plan was read against the requirements before any design work, in three
+passes that each hunted one kind of failure (ordinary operation; limits, errors
+and mode changes; budgets), and a second reading later worked further cases
+through it. Every finding below was fixed in the plan or in the specification,
+and each row names the bench run (``+test=NAME``), model test or flow run that
+covers it.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - An apply-shape reaches the servo side after 2 or 3 servo edges, so the
+       coefficients change at sample m or m+1 and the next filter outputs
+       differ. Threshold and gap writes alike.
+     - high
+     - Shadow registers, applied by a commit at a named sample index. Each stage
+       switches where that sample reaches it.
+     - ``commits`` (mid-stream commits on every channel, a late commit)
+   * - O2
+     - The rounding stage (increment, negate, saturate) is about 2 ns lighter
+       than a divider step, against the 0.8 ns stage-balance target.
+     - medium
+     - The dividend 2^16 abs(2AB - AC) + AC over 2AC rounds the magnitude, and
+       sign and saturation come from the operand stage.
+     - ``arithmetic`` (ties of both signs, both saturation limits); model unit
+       tests; stage-balance script on the routed database
+   * - O3
+     - The speed word was a period: doubling the tape speed halved it.
+     - medium
+     - S = K / AC on the same divider after P, in its own report word.
+     - ``arithmetic`` (two tape speeds); ``workload`` speed words
+   * - O4
+     - y = 900, 1000, 1000 gave r = 256, which 8 bits cannot hold.
+     - medium
+     - Peak test y[n] >= y[n-1] and y[n] > y[n+1], so b > 0 and r <= 255.
+     - ``arithmetic`` (flat tops on both sides); model unit tests
+   * - O5
+     - A history response cannot carry 48 record bits, a 24-bit time tag and
+       its type in 64 bits.
+     - low
+     - Only report words carry the time tag.
+     - ``history`` (every response field)
+   * - L1
+     - A fabric reset between a shape load's payload words left the decoder
+       waiting, and the next header was taken as payload, corrupting shape k.
+     - high
+     - Every word carries its kind. A header where payload is expected ends the
+       packet as truncated. A fabric reset resets the parser and the response
+       sequencer through a servo-side copy.
+     - ``reset_fabric`` (reset between payload words and during a 256-record
+       read, each followed by a register read in the first cycle after)
+   * - L2
+     - A servo reset moved a lane's Gray write pointer from 111 to 000 at once,
+       so the fabric side could count 5 words and pop delivered words again.
+     - high
+     - Both halves of every crossing stop before either pointer clears, and
+       pointers clear only on their own clock edge, through the crossing
+       controller's handshake.
+     - ``reset_servo`` and ``reset_fabric`` (lanes and inbound FIFO partly full)
+   * - L3
+     - The coefficients sat behind the filter's clock gate, so an apply with the
+       channel disabled or no valid sample was lost.
+     - high
+     - The broadcast loads the shadow coefficients, and the gate's enable
+       includes the coefficient load.
+     - ``disabled`` (apply and commit disabled and with valid low)
+   * - L4
+     - With ``fab_out_ready`` low, the decoder could issue three history reads
+       against one free slot, and a register read could overtake them.
+     - medium
+     - Reads start against credits that count reads in flight, and responses
+       leave in packet order.
+     - ``history`` (reads under long stalls, then a register read)
+   * - L5
+     - A stop of 2^24 + 3,000 samples read as a 3,000-sample interval, because
+       the stamp wraps.
+     - medium
+     - A saturating idle counter ends an open frame as a frame error after
+       65536 samples without a peak.
+     - ``frame_errors`` (idle gaps just under and just over 65536 samples)
+   * - B1
+     - A 5 to 6 ns stage cut put interpolation at 4 bits a stage (about 7.6 ns)
+       and left the filter stage 1.15 ns easier than a divider step.
+     - high
+     - The filter stage's depth sets the cut, and both dividers take 2 bits a
+       stage. Latency 16.
+     - placed timing per stage; stage-balance script on the routed database
+   * - B2
+     - The outline was sized before scan, the clock tree and repair, so the
+       design would land near 60% rather than 54%.
+     - high
+     - The outline is sized from the first full pass's final area, measured on
+       the L core area.
+     - utilization script on the final database
+   * - B3
+     - The upper arm held the channel 2 and 3 SRAM pair, two channels and the
+       fabric side (62 to 74% density, against 31% in the lower arm).
+     - medium
+     - Channel 2 moves to the lower arm's elbow. The floorplan script reports
+       each arm's density.
+     - per-arm density report at placement
+   * - B4
+     - Separate chains per clock domain leave one chain 62% short, and mixed
+       chains leave bare links between the two trees.
+     - medium
+     - Mixed chains with a lockup latch on each link that changes tree.
+     - scan shift simulation through all 8 chains; shift-mode hold at sign-off
+   * - lesser
+     - A history read of a slot never written since reset returned undefined
+       SRAM data.
+     - low
+     - Fill count and a fixed empty record.
+     - ``history`` (a read right after reset)
+   * - lesser
+     - SRAM input hold is up to about 1 ns at the slow corner.
+     - low
+     - SRAM clock pins taken early on the tree.
+     - hold at both corners in sign-off
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stripes 8,000 samples apart and 48,000 between bursts give
+       AC = 163,840,000, which wraps a 27-bit sum, and the position reads
+       +32,767 with no error.
+     - high
+     - AB and AC are kept to 29 and 30 bits (ten spacings of up to 2^16 + 1
+       samples), and the divider's operands are sized for them.
+     - ``arithmetic`` (the slow-tape frame); model unit test
+   * - R2
+     - An asynchronous servo reset 0.3 ns after an SRAM clock edge clears the
+       address inside the SRAM's hold window, so a write lands in another shape.
+     - high
+     - Every flop sees a reset that asserts and releases on its clock, so the
+       SRAM is disabled at the same edge as its address clears, and the path is
+       timed.
+     - hold at both corners in sign-off; ``reset_servo``
+   * - R3
+     - A raw servo reset cleared ``fab_in_ready`` asynchronously to the running
+       fabric clock, breaking the link protocol.
+     - high
+     - ``fab_in_ready`` drops through a ``clk_fabric`` synchronizer of the servo
+       reset state, and the crossings flush only once both sides are halted.
+     - ``reset_servo`` (ready rule checked every cycle); crossings in sign-off
+   * - R4
+     - One commit switched settings used at different pipeline depths, so a
+       frame used the old or the new K depending on gaps in ``servo_valid``.
+     - high
+     - Each setting is tied to the sample that confirms a peak, and each copy
+       switches when that sample reaches its stage.
+     - ``commit_gap`` (the same stream with and without a valid gap)
+   * - R5
+     - Writes after a pending commit changed the set that it applied, depending
+       on crossing time.
+     - medium
+     - A readable pending bit. Shadow writes, apply-shape and commits for a
+       channel with a pending commit are rejected and flagged.
+     - ``commits`` (rejects while pending, pending bit read back)
+   * - R6
+     - An unsigned test of a commit index after the 24-bit sample counter wraps
+       applies the settings 272 samples early.
+     - medium
+     - A commit is pending when (N - C) mod 2^24 is below 2^23, else late.
+     - ``commits`` (2^23 - 1 ahead waits, 2^23 ahead is late); model unit test
+       across the wrap

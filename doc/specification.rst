@@ -1,0 +1,255 @@
+Shantou-TBS specification
+=========================
+
+Shantou-TBS is the servo demodulator of the linear tape drive controller. It
+takes four 8-bit servo ADC streams at 140 MHz, finds the servo stripe peaks, and
+reports the lateral position, the tape speed and the longitudinal position
+(LPOS) word of each channel over a 64-bit fabric link at 100 MHz. The same link
+carries configuration, filter shapes and peak history reads inbound. The block
+is built flat in IHP SG13G2 as one hard macro, ``tbs_top``, with six 256x48
+single-port SRAMs, on an L-shaped outline whose north-east quarter is left to the
+servo ADC.
+
+What is visible at the ports and registers, and the exact arithmetic of every
+report, is given in the interface note (Shantou-TBS interface). This note covers
+the architecture, the pipeline, the clocking and the physical plan, and derives
+the main sizes and margins.
+
+Clocks and modes
+----------------
+
+============== ========== ========================================================
+Clock          Period     Use
+============== ========== ========================================================
+``clk_servo``  7.14 ns    channels, packet decoder, registers, write sides of the
+                          report and response lanes, read side of the inbound FIFO
+``clk_fabric`` 10 ns      ``fab_in_ready``, inbound FIFO write side, lane read
+                          sides, outbound arbiter and the ``fab_out`` register
+============== ========== ========================================================
+
+The two clocks are asynchronous. The only crossings are the inbound FIFO, the
+four report lanes and the response lane (Gray pointers through two-flop
+synchronizers) and the single-bit reset handshakes of the crossing controller.
+
+There are two modes. In ``func`` both clocks run at their own periods, and
+``test_mode`` and ``scan_enable`` are low. In ``shift`` the tester drives both
+clock ports with its 25 MHz scan clock, so both clocks are defined at 40 ns, in
+phase, and timed together, with ``test_mode`` and ``scan_enable`` high.
+
+Targets are met at the slow corner (1.08 V, 125 C) with 5% OCV and, for hold,
+at the fast corner as well. Setup uncertainty is 0.2 ns and hold uncertainty
+50 ps on both clocks.
+
+Channel datapath
+----------------
+
+Each of the four channels has its own copy of every unit below.
+
+* **Input register.** Registers sample and valid at the notch corner, and keeps
+  the 24-bit sample counter. Its outputs reach every filter tap, so it is cloned
+  from placed timing until no copy drives more than 20 loads.
+* **Matched filter.** Transposed form with ``TAPS`` taps, 6-bit signed
+  coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). A
+  partial-sum register advances once per taken sample behind a clock gate, which
+  a taken sample or a coefficient load enables.
+* **Peak detector and interpolation.** The peak test, a, b and a + b in one
+  stage, then r = floor(256 a / (a + b)) in four stages of two quotient bits.
+* **Burst framer.** Groups peaks into bursts by the gap setting, classifies them
+  A, B, C and D by their stripe counts (5, 5, 4, 4), keeps the sums of the stripe
+  times and the pulse-shift metrics, and completes a frame at the fourth C
+  stripe. A saturating idle counter ends an open frame after 65536 samples
+  without a peak.
+* **Ratio divider.** One radix-4 non-restoring divider computes the position P,
+  then the speed S from the same frame, 16 quotient bits each at two bits a
+  cycle. The operand stage folds the rounding into the dividend and decides sign
+  and saturation, so no stage follows the divider.
+* **LPOS detector.** A four-state Viterbi decoder with register exchange, run
+  once per frame on the two clipped pulse-shift metrics, and a 36-bit window
+  that reports the word at its sync pattern.
+* **History writer.** Writes a 48-bit record of every peak into the channel's
+  history SRAM as a ring of 256, and serves history reads between writes.
+* **Report writer and lane.** Builds the report words with their time tags and
+  writes them, one an edge, into a 4-word asynchronous FIFO towards the fabric.
+
+Shared units
+------------
+
+* **Inbound FIFO.** Fabric to servo, 4 words of 64 bits.
+* **Packet decoder.** On ``clk_servo``. Handles one packet at a time in arrival
+  order, so packet order decides every access to the shape SRAMs and every
+  setting. Reads are started only against credits of the response lane.
+* **Registers.** Global registers, the shadow settings of each channel, and the
+  commit checks.
+* **Shape library.** Two SRAMs holding taps 0 to 7 and 8 to 15 of 256 shapes.
+  Apply shape reads one word of each and broadcasts it over a fixed two-stage
+  pipeline into a channel's shadow coefficients.
+* **Response lane.** A 4-word FIFO for register and history responses.
+* **Outbound arbiter.** On ``clk_fabric``, round-robin over the five lanes into
+  the ``fab_out`` register.
+* **Crossing controller.** Stops both halves of every crossing on a reset of
+  either domain, clears the pointers only once both sides are stopped, and
+  restarts the crossings after both have cleared.
+
+Settings and commits
+~~~~~~~~~~~~~~~~~~~~
+
+Every setting reaches the datapath at a known sample, whatever the crossing
+delay, because it is applied by a commit that names the sample index. The input
+side (enable and coefficients) switches at the edge that loads the landing
+sample. The threshold switches two edges later, where the peak test of the same
+sample happens, and the gap and K seven edges later, at the frame stage. Each
+stage therefore sees exactly the settings in force for the samples that it
+handles, also when ``servo_valid`` has gaps. The pending bit holds off any
+further change until the last copy has switched.
+
+Position pipeline and latency
+-----------------------------
+
+The latency target is at most 24 servo cycles from the edge that loads the C
+burst's completing sample into the input register to the edge that loads its
+position word into the lane. The completing sample is the one after the fourth C
+peak's sample, because its filter output confirms the peak. All stages after
+the completing sample advance every cycle, so the count does not depend on
+traffic.
+
+===== ========================================================= ============
+Edge  Stage                                                     Registers
+===== ========================================================= ============
+0     input register                                            ``s0_``
+1     filter products and partial-sum add                       ``s1_``
+2     peak test, a, b, a + b                                    ``s2_``
+3-6   interpolation, 2 quotient bits a stage                    ``s3_``-``s6_``
+7     peak time, burst state, sums, AB and AC                   ``s7_``
+8     ratio operands: 2 AB - AC, magnitude, sign, saturation    ``s8_``
+9-15  ratio divider, 2 quotient bits a stage                    ``s9_``-``s15_``
+16    position word into the report lane                        lane
+===== ========================================================= ============
+
+The latency is 16 cycles, 8 below the target. The filter stage cannot be split,
+because the transposed loop closes one product and one add per cycle, and its
+depth (one 6 x 8 product and an 18-bit add, about 4 to 4.6 ns at the slow
+corner) sets the cut. Every other stage is cut to about the same depth, which is
+what the stage-balance target asks: every internal stage of the pipeline within
+0.8 ns of the worst stage's setup slack in the routed database.
+
+Memories
+--------
+
+============= ===== ================================= =============== ==============
+Use           Count Macro                             Written by      Read by
+============= ===== ================================= =============== ==============
+shape library 2     RM_IHPSG13_1P_256x48_c2_bm_bist   packet decoder  apply shape
+peak history  4     RM_IHPSG13_1P_256x48_c2_bm_bist   history writer  history read
+============= ===== ================================= =============== ==============
+
+Each macro is 596.48 x 118.78 um with its pins on one long edge. Its clock to
+output is about 5.3 ns at the slow corner, which leaves 7.14 - 5.3 - 0.2 = 1.64
+ns for the wire and the setup of the capture register. Every read port is
+therefore captured by a register placed within about 50 um of its pins, with no
+logic in between. Input hold at the macro is up to about 1 ns at the slow
+corner, so the macros' clock pins are taken early on the tree, which helps both
+the read path and that hold. ``A_DLY`` is tied high, the BIST inputs are tied
+inactive and the bit masks are all ones. Every register that drives a macro pin
+is reset on a clock edge, so a reset never moves an address inside the macro's
+hold window.
+
+Floorplan
+---------
+
+The bounding box is 1.5:1, with the north-east quarter notched out for the
+servo ADC. The outline is sized so that the routed design (standard cells
+without fill or decap, plus the six SRAMs) comes to 54% of the L's core area,
+within a point. The first cut assumed about 24 um2 a cell::
+
+    cells + SRAMs = 31,500 x 24 um2 + 6 x 70,850 um2 = 1.18 mm2
+    L core area   = 1.18 mm2 / 0.54               = 2.19 mm2
+    bounding box  = 4/3 x L area                  = about 2,100 x 1,400 um
+
+The first full pass measures the real area with scan, clock trees and repair in,
+and the outline is then sized again. Utilization is always measured on the L
+core area.
+
+* The SRAMs sit in three face-to-face pairs. The pin edges of the two macros of a
+  pair face a shared channel of about 100 um, which holds the pair's capture
+  registers, hold buffers and ties. The lower macro is mirrored (MX) and the
+  upper one upright (R0). No macro is rotated by 90 degrees, because their
+  Metal4 supply pins must cross the Metal5 straps.
+* The channel 0 and 1 history pair is on the south edge under channels 0 and 1,
+  the shape pair on the south edge west of it, and the channel 2 and 3 history
+  pair on the north edge of the upper arm, next to the notch. The macros block
+  Metal1 to Metal4, so they stay on the outer edges, clear of the path from the
+  notch corner to the west edge.
+* Channels 0, 1 and 2 are in the lower arm, channel 2 in the elbow just west of
+  the inner corner. Channel 3 and the fabric side are in the upper arm. The four
+  input registers sit at the inner corner, where the samples enter.
+* The crossings, the decoder and the registers are on the west side at the elbow
+  of the L, facing the fabric pins. The report lanes sit by their channels, and
+  their fabric-side reads cross the die at 100 MHz.
+* Pins are placed by script at positions computed from this plan: the servo
+  samples on the notch's two inner edges next to the inner corner, with
+  ``clk_servo`` and ``rst_servo_n`` at the corner; the fabric link, its clock
+  and reset on the west edge; scan and test on the south edge.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps
+at about 75 um. The block's supply pins are the TopMetal1 straps, which the chip
+feeds from TopMetal2. The block never uses TopMetal2. Each SRAM pair gets Metal5
+straps across its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD,
+``VSS!`` on VSS). No grid is drawn over the notch. The static drop limit is 3%
+a rail inside the block, because the chip's own grid takes the rest of the
+budget.
+
+Resets and crossings
+--------------------
+
+Each reset pin enters one synchronizer, which catches the pin asynchronously and
+hands the domain a reset that asserts and releases on the domain's clock. The
+rest of the domain uses that reset only, so every reset of a flop happens just
+after a clock edge and is timed like data. This is what keeps the shape SRAMs
+intact through a servo reset, and keeps ``fab_in_ready`` from moving at an
+arbitrary time when the other domain resets.
+
+The crossing controller runs a small handshake in each domain: run, halt, clear,
+run. A domain halts its halves of every crossing when it is in reset or sees the
+other domain's reset, clears its pointers once it sees the other side halted,
+and runs again once it is out of reset and sees the other side cleared. No Gray
+pointer can therefore change while the other side may push or pop.
+
+Port budgets
+------------
+
+=============== ======== ======== ==============================================
+Ports           Budget   Period   Inside the block
+=============== ======== ======== ==============================================
+servo inputs    3.6 ns   7.14 ns  3.34 ns to the input register (0.2 ns uncertainty)
+fabric inputs   4.0 ns   10 ns    5.8 ns to the first register
+fabric outputs  4.5 ns   10 ns    5.3 ns from the output register
+=============== ======== ======== ==============================================
+
+The servo inputs are ``servo_sample0`` to ``servo_sample3`` and ``servo_valid``.
+The fabric inputs are ``fab_in_data``, ``fab_in_valid`` and ``fab_out_ready``,
+and the fabric outputs ``fab_out_data``, ``fab_out_valid`` and ``fab_in_ready``.
+The budgets count from the mean clock arrival at the registers. The input
+registers of the channels sit at the notch corner beside their pins, and the
+``fab_out`` register and ``fab_in_ready`` register sit by the west edge.
+
+Scan
+----
+
+Full scan runs in 8 chains whose lengths are within 10% of each other, stitched
+by placement. The fabric domain holds only a few hundred flops, so the chains
+mix the two domains, and a lockup latch (``sg13g2_dllrq_1``) sits on each link
+where a chain passes from one clock tree to the other. No chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL, with
+``scan_out`` tied low before insertion, so the RTL, netlist and LEF agree. With
+about 7,700 flops, a chain holds about 960 flops, and the 10% target allows
+chains from about 915 to 1,005.
+
+Sizing
+------
+
+``TAPS`` is set from the first synthesis at the value, within 8 to 16, that
+brings the placed design nearest 31,500 standard cells. The run records give the
+cell counts at each value tried.

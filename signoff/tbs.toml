@@ -1,0 +1,24 @@
+include = "signoff/tbs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tbs_top/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/tbs_top/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tbs_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbs_shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement"
