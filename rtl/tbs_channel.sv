@@ -1,0 +1,352 @@
+// One servo channel, from the input register to its report lane.
+module tbs_channel #(
+  parameter int         TAPS = tbs_pkg::TAPS,
+  parameter logic [1:0] CHANNEL = 2'd0
+) (
+  input  logic              clk_servo,
+  input  logic              rst_servo_n,
+  input  logic              scan_enable,
+
+  // SAMPLES
+  input  logic [7:0]        sample_in,
+  input  logic              valid_in,
+  input  logic [23:0]       time_counter,
+
+  // SETTINGS
+  input  logic              shadow_enable,
+  input  logic [15:0]       shadow_threshold,
+  input  logic [15:0]       shadow_gap,
+  input  logic [31:0]       shadow_k,
+  input  logic [TAPS*6-1:0] shadow_coeff,
+  input  logic              commit_request,
+  input  logic [23:0]       commit_index,
+  output logic              commit_pending,
+  output logic              active_enable,
+  output logic [15:0]       active_threshold,
+  output logic [15:0]       active_gap,
+  output logic [31:0]       active_k,
+  output logic [23:0]       commit_index_out,
+
+  // EVENTS AND COUNTERS
+  output logic              late_event,
+  output logic              overflow_event,
+  output logic              frame_error_event,
+  output logic [23:0]       sample_count,
+  output logic [15:0]       drop_count,
+  output logic [15:0]       frame_count,
+  output logic [15:0]       frame_error_count,
+  output logic [15:0]       peak_count,
+  output logic [8:0]        history_fill,
+
+  // HISTORY READ
+  input  logic              history_read_request,
+  input  logic [7:0]        history_read_slot,
+  output logic              history_read_grant,
+  output logic              history_read_valid,
+  output logic [47:0]       history_read_record,
+  output logic              history_read_empty,
+
+  // REPORT LANE
+  input  logic              lane_halt,
+  input  logic              lane_clear,
+  input  logic              lane_read_clk,
+  input  logic              lane_read_rst_n,
+  input  logic              lane_read_halt,
+  input  logic              lane_read_clear,
+  input  logic              lane_read_ready,
+  output logic [63:0]       lane_read_data,
+  output logic              lane_read_valid
+);
+
+  // INPUT REGISTER
+  logic signed [7:0] s0_sample;
+  logic              s0_valid;
+
+  always_ff @(posedge clk_servo or negedge rst_servo_n) begin
+    if (!rst_servo_n) begin
+      s0_sample <= '0;
+      s0_valid <= 1'b0;
+    end else begin
+      s0_sample <= sample_in;
+      s0_valid <= valid_in;
+    end
+  end
+
+  // SAMPLE COUNTER
+  // The counter adds the registered valid bit, so the valid pin never enters
+  // its carry chain. The index of the sample at the pins is the sum.
+  logic [23:0] sample_total;          // valid samples before the s0 sample
+
+  assign sample_count = sample_total + 24'(s0_valid);
+
+  always_ff @(posedge clk_servo or negedge rst_servo_n) begin
+    if (!rst_servo_n) begin
+      sample_total <= '0;
+    end else begin
+      sample_total <= sample_count;
+    end
+  end
+
+  // COMMIT
+  logic land;
+
+  tbs_commit_timer u_commit (
+    .clk            (clk_servo),
+    .rst_n          (rst_servo_n),
+    .sample_valid   (valid_in),
+    .sample_index   (sample_count),
+    .commit_request (commit_request),
+    .commit_index   (commit_index),
+    .land           (land),
+    .late_event     (late_event),
+    .pending        (commit_pending)
+  );
+
+  always_ff @(posedge clk_servo or negedge rst_servo_n) begin
+    if (!rst_servo_n) begin
+      commit_index_out <= '0;
+    end else if (commit_request && !commit_pending) begin
+      commit_index_out <= commit_index;
+    end
+  end
+
+  // ACTIVE SETTINGS
+  // Each copy switches where its stage starts on the landing sample: enable
+  // and coefficients at the landing edge, the threshold one edge later (peak
+  // test), the gap five (gap test) and K eight (speed operands). K is copied
+  // at the last edge of the pending window, before a new shadow write lands.
+  logic [7:0] land_delay;
+
+  always_ff @(posedge clk_servo or negedge rst_servo_n) begin
+    if (!rst_servo_n) begin
+      land_delay <= '0;
+      active_enable <= 1'b0;
+      active_threshold <= '0;
+      active_gap <= '0;
+      active_k <= '0;
+    end else begin
+      land_delay <= {land_delay[6:0], land};
+      if (land) begin
+        active_enable <= shadow_enable;
+      end
+      if (land_delay[0]) begin
+        active_threshold <= shadow_threshold;
+      end
+      if (land_delay[4]) begin
+        active_gap <= shadow_gap;
+      end
+      if (land_delay[7]) begin
+        active_k <= shadow_k;
+      end
+    end
+  end
+
+  // MATCHED FILTER
+  logic               s1_y_valid;
+  logic signed [17:0] s1_y_newest;
+  logic signed [17:0] s1_y_last;
+  logic signed [17:0] s1_y_before;
+  logic [23:0]        s1_index_last;
+
+  tbs_matched_filter #(.TAPS(TAPS)) u_filter (
+    .clk             (clk_servo),
+    .rst_n           (rst_servo_n),
+    .scan_enable     (scan_enable),
+    .sample          (s0_sample),
+    .taken           (s0_valid & active_enable),
+    .sample_index    (sample_total),
+    .coeff_load      (land),
+    .coeff_next      (shadow_coeff),
+    .y_valid         (s1_y_valid),
+    .y_newest        (s1_y_newest),
+    .y_last          (s1_y_last),
+    .y_before        (s1_y_before),
+    .index_last      (s1_index_last)
+  );
+
+  // PEAK DETECTOR
+  logic        s2_peak_found;
+  logic [23:0] s5_early_stamp;
+  logic [5:0]  s5_early_fraction;
+  logic        s6_peak_valid;
+  logic [31:0] s6_peak_time;
+  logic [10:0] s6_peak_amplitude;
+
+  tbs_peak_detector u_peak (
+    .clk             (clk_servo),
+    .rst_n           (rst_servo_n),
+    .y_valid         (s1_y_valid),
+    .y_newest        (s1_y_newest),
+    .y_last          (s1_y_last),
+    .y_before        (s1_y_before),
+    .index_last      (s1_index_last),
+    .threshold       (active_threshold),
+    .peak_found      (s2_peak_found),
+    .early_stamp     (s5_early_stamp),
+    .early_fraction  (s5_early_fraction),
+    .peak_valid      (s6_peak_valid),
+    .peak_time       (s6_peak_time),
+    .peak_amplitude  (s6_peak_amplitude)
+  );
+
+  // BURST FRAMER
+  logic        s7_record_valid;
+  logic [47:0] s7_record;
+  logic        s7_frame_done;
+  logic [31:0] s7_frame_ac;
+  logic [31:0] s7_frame_difference;
+  logic [31:0] s7_metric_a;
+  logic [31:0] s7_metric_b;
+  logic        s7_error_valid;
+  logic [1:0]  s7_error_cause;
+  logic [2:0]  s7_error_state;
+
+  tbs_burst_framer u_framer (
+    .clk              (clk_servo),
+    .rst_n            (rst_servo_n),
+    .sample_valid     (s0_valid),
+    .peak_found       (s2_peak_found),
+    .early_stamp      (s5_early_stamp),
+    .early_fraction   (s5_early_fraction),
+    .gap              (active_gap),
+    .peak_valid       (s6_peak_valid),
+    .peak_time        (s6_peak_time),
+    .peak_amplitude   (s6_peak_amplitude),
+    .record_valid     (s7_record_valid),
+    .record           (s7_record),
+    .frame_done       (s7_frame_done),
+    .frame_ac         (s7_frame_ac),
+    .frame_difference (s7_frame_difference),
+    .metric_a         (s7_metric_a),
+    .metric_b         (s7_metric_b),
+    .error_valid      (s7_error_valid),
+    .error_cause      (s7_error_cause),
+    .error_state      (s7_error_state)
+  );
+
+  // RATIO DIVIDER
+  logic        s15_position_valid;
+  logic [15:0] position;
+  logic        position_saturated;
+  logic        s15_speed_valid;
+  logic [15:0] speed;
+  logic        speed_saturated;
+
+  tbs_ratio_divider u_ratio (
+    .clk                (clk_servo),
+    .rst_n              (rst_servo_n),
+    .frame_done         (s7_frame_done),
+    .frame_ac           (s7_frame_ac),
+    .frame_difference   (s7_frame_difference),
+    .speed_constant     (active_k),
+    .position_valid     (s15_position_valid),
+    .position           (position),
+    .position_saturated (position_saturated),
+    .speed_valid        (s15_speed_valid),
+    .speed              (speed),
+    .speed_saturated    (speed_saturated)
+  );
+
+  // LPOS DETECTOR
+  logic        lpos_valid;
+  logic [35:0] lpos_word;
+
+  tbs_lpos_viterbi u_lpos (
+    .clk         (clk_servo),
+    .rst_n       (rst_servo_n),
+    .frame_done  (s7_frame_done),
+    .frame_error (s7_error_valid),
+    .metric_a    (s7_metric_a),
+    .metric_b    (s7_metric_b),
+    .lpos_valid  (lpos_valid),
+    .lpos_word   (lpos_word)
+  );
+
+  // HISTORY
+  tbs_history_writer u_history (
+    .clk          (clk_servo),
+    .rst_n        (rst_servo_n),
+    .scan_enable  (scan_enable),
+    .record_valid (s7_record_valid),
+    .record       (s7_record),
+    .read_request (history_read_request),
+    .read_slot    (history_read_slot),
+    .read_grant   (history_read_grant),
+    .read_valid   (history_read_valid),
+    .read_record  (history_read_record),
+    .read_empty   (history_read_empty),
+    .fill_count   (history_fill)
+  );
+
+  // REPORTS
+  logic        lane_full;
+  logic        lane_write_valid;
+  logic [63:0] lane_write_data;
+  logic        drop_event;
+
+  tbs_report_writer #(.CHANNEL(CHANNEL)) u_report (
+    .clk                (clk_servo),
+    .rst_n              (rst_servo_n),
+    .time_counter       (time_counter),
+    .position_valid     (s15_position_valid),
+    .position           (position),
+    .position_saturated (position_saturated),
+    .speed_valid        (s15_speed_valid),
+    .speed              (speed),
+    .speed_saturated    (speed_saturated),
+    .lpos_valid         (lpos_valid),
+    .lpos_word          (lpos_word),
+    .error_valid        (s7_error_valid),
+    .error_cause        (s7_error_cause),
+    .error_state        (s7_error_state),
+    .lane_halt          (lane_halt),
+    .lane_full          (lane_full),
+    .lane_write_valid   (lane_write_valid),
+    .lane_write_data    (lane_write_data),
+    .drop_event         (drop_event)
+  );
+
+  tbs_async_fifo #(.WIDTH(64), .DEPTH(4)) u_lane (
+    .clk_write   (clk_servo),
+    .rst_write_n (rst_servo_n),
+    .write_halt  (lane_halt),
+    .write_clear (lane_clear),
+    .write_valid (lane_write_valid),
+    .write_data  (lane_write_data),
+    .write_full  (lane_full),
+    .clk_read    (lane_read_clk),
+    .rst_read_n  (lane_read_rst_n),
+    .read_halt   (lane_read_halt),
+    .read_clear  (lane_read_clear),
+    .read_ready  (lane_read_ready),
+    .read_data   (lane_read_data),
+    .read_valid  (lane_read_valid)
+  );
+
+  // COUNTERS
+  always_ff @(posedge clk_servo or negedge rst_servo_n) begin
+    if (!rst_servo_n) begin
+      drop_count <= '0;
+      frame_count <= '0;
+      frame_error_count <= '0;
+      peak_count <= '0;
+    end else begin
+      if (drop_event && drop_count != 16'hFFFF) begin
+        drop_count <= drop_count + 16'd1;
+      end
+      if (s7_frame_done && frame_count != 16'hFFFF) begin
+        frame_count <= frame_count + 16'd1;
+      end
+      if (s7_error_valid && frame_error_count != 16'hFFFF) begin
+        frame_error_count <= frame_error_count + 16'd1;
+      end
+      if (s7_record_valid) begin
+        peak_count <= peak_count + 16'd1;
+      end
+    end
+  end
+
+  assign overflow_event = drop_event;
+  assign frame_error_event = s7_error_valid;
+
+endmodule
