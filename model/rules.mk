@@ -1,0 +1,9 @@
+MODEL_TAPS ?= 12
+
+.PHONY: cases model-test
+
+cases:
+	python3 -m model.cases --taps $(MODEL_TAPS) --out tests/cases
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
