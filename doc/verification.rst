@@ -1,0 +1,349 @@
+Verification
+============
+
+Shantou-TBS is verified at its top level by one self-checking testbench,
+``tb/tbs_tb.sv`` (module ``tbs_tb``), written from the interface specification
+(``doc/interface.rst``) alone. The bench knows nothing of the design inside the
+ports. It replays a case that the reference model (``model/``) has written into
+``tests/cases/NAME/``, drives samples, resets and inbound words from it, takes
+every outbound word and compares it with the model's expectation. On top of the
+data it checks the port rules of the specification on every clock edge.
+
+The same bench serves every run. A run is selected with ``+test=NAME``, and the
+sign-off tool adds ``+period_ns`` (the ``clk_servo`` period) last.
+
+Bench structure
+---------------
+
+The design stands once, as ``dut``, with its ports wired straight to the bench.
+``test_mode``, ``scan_enable`` and ``scan_in`` are held low.
+
+================ =========================================================================
+Clock            Generation
+================ =========================================================================
+``clk_servo``    period from ``+period_ns`` (7.14 ns when absent), first rising edge at
+                 half a period
+``clk_fabric``   10 ns, started 2.713 ns after time zero
+================ =========================================================================
+
+The fabric clock starts at an odd number of picoseconds, so no fabric edge ever
+meets a servo edge at 7.14 ns and the two clocks are unrelated in phase. The
+bench drives every input at the falling edge of its clock and samples every
+output at the rising edge, so a gated clock inside the design never races the
+bench.
+
+The bench reads the case files at time zero and checks them before anything
+else: every line must hold the stated number of hex digits and nothing else,
+and every line count must equal its ``meta.hex`` entry. A missing file, a bad
+line, an unknown op or flag, or a count larger than the bench arrays ends the
+run with ``BENCH FAIL``.
+
+Initial reset
+~~~~~~~~~~~~~
+
+Both reset pins start low with every ``servo_valid`` bit low. After nine fabric
+cycles (twelve servo cycles) the bench raises ``rst_servo_n`` at a falling edge
+of ``clk_servo`` and then ``rst_fabric_n`` at the next falling edge of
+``clk_fabric``. The third rising ``clk_servo`` edge after ``rst_servo_n`` rises
+is the release edge of the servo domain and global edge 0.
+
+Case files
+----------
+
+Every file is plain hex text for ``$readmemh``, one value per line, without
+comments or address markers. Global edge numbers count rising ``clk_servo``
+edges from edge 0, and the count goes on across later resets. Time tags and
+trigger edges in the expected words follow the design's own numbering, which
+restarts at every servo release edge.
+
+``meta.hex`` holds 16 values of up to 32 bits:
+
+===== ======================================================================================
+Entry Meaning
+===== ======================================================================================
+0     lines in ``servo.hex``
+1     lines in ``fabric.hex``
+2-5   lines in ``reports0.hex`` to ``reports3.hex``
+6     lines in ``responses.hex``
+7     ``fab_out_ready`` mode (0, 1 or 2, below)
+8, 9  parameters of the mode
+10    1 for the sustained workload run, else 0
+11    servo cycles in which samples were driven on all four channels
+12    clk_fabric cycles to wait after the last stimulus (0 stands for 4000)
+13-15 zero
+===== ======================================================================================
+
+``servo.hex`` has one 40-bit line per servo cycle, laid out as
+{control[3:0], valid[3:0], sample3, sample2, sample1, sample0}. Line k is driven
+between global edges k and k + 1, so the design loads it at edge k + 1. Control
+bit 0 holds ``rst_servo_n`` low and bit 1 holds ``rst_fabric_n`` low for that
+cycle, and a run of lines with a bit set is one reset pulse. The pins change at
+the falling ``clk_servo`` edge, like the samples. After the last line both pins
+are high and every valid bit is low.
+
+``fabric.hex`` has one 104-bit line per op, {op[7:0], at[31:0], word[63:0]},
+taken in order by the fabric driver:
+
+== ===========================================================================================
+Op Action
+== ===========================================================================================
+01 wait until the global edge count reaches ``at``, then offer ``word`` with ``fab_in_valid``
+   high until it is accepted
+02 wait until the global edge count reaches ``at``
+03 drain point: wait until every response that the accepted requests will produce has
+   arrived
+== ===========================================================================================
+
+After an accepted word, ``fab_in_valid`` is low for one cycle unless the next op
+is a send whose ``at`` has passed, in which case that word follows at once.
+While ``rst_fabric_n`` is low the bench holds ``fab_in_valid`` low, and after the
+pin rises it offers the same word again, as a controller does after its own
+reset. A word accepted before the pin fell counts as sent.
+
+``reportsC.hex`` lists the report words of channel C in order, 100 bits each:
+{flag[3:0], trigger[31:0], word[63:0]}. Flag 0 marks a word that must arrive and
+flag 1 one that may be missing (lost to a reset or dropped for a full lane).
+``trigger`` is the edge that loads the report's trigger sample, in the design's
+numbering.
+
+``responses.hex`` lists the response words in order, 132 bits each:
+{flag[3:0], value[63:0], aux[63:0]}.
+
+==== ============== ===================================================================
+Flag Kind           Received word accepted when
+==== ============== ===================================================================
+0    exact          word equals value
+1    live register  bits 63:32 equal those of value and value[31:0] <= word[31:0] <=
+                    aux[31:0], unsigned
+2    either         word equals value or aux (a history slot written at about the
+                    same time)
+3    optional       the word may be missing, and if present it equals value
+4    masked         (word & aux) equals (value & aux)
+==== ============== ===================================================================
+
+Ready modes
+~~~~~~~~~~~
+
+``fab_out_ready`` is set at every falling ``clk_fabric`` edge from the first one
+after ``rst_servo_n`` rises:
+
+==== =====================================================================================
+Mode ``fab_out_ready``
+==== =====================================================================================
+0    always high
+1    pseudo-random: a 32-bit Galois register, seeded with entry 8, shifts right once
+     per cycle and is XORed with 0x80200003 when the bit shifted out is one. Ready is
+     then high when its low byte is below entry 9.
+2    low while the global edge count is at least entry 8 and below entry 9, else high
+==== =====================================================================================
+
+Checking
+--------
+
+Outbound words
+~~~~~~~~~~~~~~
+
+Every word taken on the fabric link (``fab_out_valid`` and ``fab_out_ready``
+high at a rising edge) is sorted by bit 63. A report goes to the list of its
+channel (bits 62:61) and a response to the response list, and each list is
+matched in order. A received word must match the next line, skipping only
+lines that may be missing (report flag 1, response flag 3). Any other
+mismatch, or a word after the end of its list, fails the run at once. That
+also catches a duplicated or corrupted word after a reset.
+
+At the end of a run every remaining report line must have flag 1 and every
+remaining response line flag 3.
+
+Port rules
+~~~~~~~~~~
+
+The rules below come from the specification, sections Ports and Resets, and
+are checked at every rising ``clk_fabric`` edge on the values just before it.
+The bench takes a domain to enter reset at the third rising edge of its clock
+after the pin falls (the latest that the specification allows) and to leave
+it at the third rising edge after the pin rises (its release edge).
+
+=========================================== =================================================
+Rule                                        Checked
+=========================================== =================================================
+Outbound word held                          ``fab_out_valid`` high and ``fab_out_ready`` low
+                                            at one edge, then ``fab_out_valid`` high with the
+                                            same ``fab_out_data`` at the next. Waived around a
+                                            fabric reset, which clears the ``fab_out``
+                                            register.
+No unknown outputs                          ``fab_in_ready``, ``fab_out_valid``, ``scan_out``
+                                            and ``fab_out_data`` (while valid) carry no X or Z
+                                            after both initial release edges.
+Fabric reset                                ``fab_in_ready`` and ``fab_out_valid`` low from
+                                            the third ``clk_fabric`` edge after
+                                            ``rst_fabric_n`` falls until the fabric release
+                                            edge.
+Servo reset                                 ``fab_in_ready`` low from the third
+                                            ``clk_fabric`` edge after the servo domain enters
+                                            reset until two ``clk_fabric`` edges after the
+                                            servo release edge (the shortest restart through
+                                            a two-flop synchronizer).
+Ready after reset                           ``fab_in_ready`` high within 16 ``clk_fabric``
+                                            cycles after the later of the two release edges,
+                                            after the initial reset and after every pulse in
+                                            the case. The inbound FIFO is empty then, so it
+                                            has room.
+=========================================== =================================================
+
+Because the bench offers no word while ``rst_fabric_n`` is low and
+``fab_in_ready`` must be low while either domain is in reset, no transfer can be
+accepted while the logic behind the port is in reset without a rule failing.
+
+Drain points
+~~~~~~~~~~~~
+
+For op 03 the bench counts the responses owed by the requests that the design
+has accepted: one for each read header (opcode 0x02) and ``count`` for each
+history read header (opcode 0x04) with a count from 1 to 256. Other packets
+produce no response. Each received response pays one back. A reset loses
+whatever was still owed, so the count returns to zero when either reset pin
+rises.
+
+End of run and watchdogs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last stimulus is the later of the last ``servo.hex`` line and the last
+fabric op. The bench then waits meta entry 12 fabric cycles for outstanding
+words, makes the final checks, prints its figures and ends with ``BENCH PASS``
+as its last line. Any failure prints ``BENCH FAIL`` with the reason, the global
+edge and the fabric cycle, and ends the run.
+
+Two watchdogs end a stuck run with ``BENCH FAIL``. A fabric op that waits on the
+design (a word not accepted, a drain point not reached) may wait 50,000 fabric
+cycles, scaled up for the ready modes that hold ``fab_out_ready`` low by design.
+A whole-run limit from the case length backs this up.
+
+Figures
+~~~~~~~
+
+=============================== ============================================================
+Line                            Value
+=============================== ============================================================
+``FIGURE samples_per_cycle X``  workload run only: the sum of the last SAMPLE_COUNT response
+                                of each channel (addresses 0x0121, 0x0221, 0x0321, 0x0421)
+                                over meta entry 11
+``FIGURE latency_min_cycles N`` every run that receives a position report: the smallest
+                                (tag - trigger) mod 2^24 over its position reports
+``FIGURE latency_max_cycles N`` the largest of the same
+=============================== ============================================================
+
+The sign-off limits require at least 4.0 samples per cycle, a largest latency
+of at most 24 cycles, and the same latency in every run.
+
+Runs
+----
+
+The runs are listed in ``design.json`` (``bench.plusargs``), and their cases in
+``tests/cases/`` are written by ``make cases`` from ``model/cases.py``.
+
+================ ============================================================================
+Run              Covers
+================ ============================================================================
+``workload``     a sample on every channel in every cycle for 20,000 cycles, with position,
+                 speed and LPOS reports on all four channels, then the counters read back
+                 (the throughput figure)
+``registers``    reset values, scratch and read-only registers, shadow register bits,
+                 unmapped addresses, malformed words and packets, truncated shape loads,
+                 sample counters of disabled channels
+``commits``      commits in mid-stream on every channel, inside and between C bursts, a late
+                 commit while valid is held low, the 2^23 boundary between a pending and a
+                 late commit
+``commit_gap``   commits that land next to the confirming sample of a C3 stripe
+``arithmetic``   rounding ties of both signs, speed saturation, flat tops on both sides, the
+                 steepest fraction, two tape speeds, a slow-tape frame with a gap raised by a
+                 commit
+``frame_errors`` a wrong stripe count in every framer state, a frame error queued behind a
+                 speed word, idle gaps just under and just over 65536 samples in mid-frame and
+                 in HUNT
+``history``      a full 256-record read of a channel whose peaks go on, a wrapped read, reads
+                 under a long ``fab_out_ready`` stall each followed at once by a register read
+``overflow``     lanes filled by a long stall, drop counters and the sticky overflow flag
+``reset_servo``  a servo reset with the lanes full, a history read under way and reads waiting
+                 in the inbound FIFO, reset values read from the first cycle after it, shapes
+                 kept across it
+``reset_fabric`` fabric resets between the payload words of a shape load and in the middle of
+                 a 256-record history read, each followed by a register read in the first cycle
+                 after it
+``disabled``     a channel enabled by a later commit, apply and commit with valid held low, a
+                 disabled channel with valid low
+``lpos``         long LPOS streams on two channels, with a four-stripe B burst that restarts
+                 the detector
+================ ============================================================================
+
+Results
+~~~~~~~
+
+All twelve runs pass on the RTL, with Verilator 5.046 through ``signoff run
+signoff/tbs.toml --only design,bench`` (17.5 s for the bench check, about 5 s of
+it simulation).
+
+================ ======== ========================= ================================
+Run              Servo    Latency (min/max cycles)  Other figures
+                 edges
+================ ======== ========================= ================================
+``workload``     26,001   16 / 16                   samples_per_cycle 4.0000
+``registers``    13,101   no position report
+``commits``      21,601   16 / 16
+``commit_gap``   19,601   16 / 16
+``arithmetic``   191,851  16 / 16
+``frame_errors`` 82,637   16 / 16
+``history``      22,601   16 / 16
+``overflow``     21,601   16 / 16
+``reset_servo``  18,101   16 / 16
+``reset_fabric`` 15,601   16 / 16
+``disabled``     16,601   16 / 16
+``lpos``         55,601   16 / 16
+================ ======== ========================= ================================
+
+Bench self-test
+~~~~~~~~~~~~~~~
+
+Every check of the bench was seen to fail once on a bad input. The case faults
+were made in copies of the cases, and the port faults with a wrapper around the
+design that changed one port behaviour at a time.
+
+=============================================== ==================================================
+Bad input                                       Result
+=============================================== ==================================================
+a mandatory report word with one bit flipped    mismatch on channel 0, report 0
+a mandatory response added at the end           response never arrived
+the last response line removed                  response after the last expected one
+a live register range that excludes the value   mismatch on response 0
+a mandatory report added at the end             report never arrived
+an optional report with a foreign word          passes (the line is skipped)
+one position trigger moved by one edge          latency_max_cycles 17
+meta entry 11 doubled in the workload           samples_per_cycle 2.0000
+a servo line missing, a bad hex digit, op 07,   refused before the run starts
+a missing file
+``fab_in_ready`` high while ``rst_fabric_n``    ready high while the fabric domain is in reset
+is low
+``fab_in_ready`` high while ``rst_servo_n`` is  ready high while the servo domain is in reset
+low
+``fab_in_ready`` 24 cycles late, or never high  ready still low 16 cycles after the release
+``fab_out_data`` changing while stalled         word changed before it was taken
+``fab_out_valid`` high in a fabric reset        valid high while the fabric domain is in reset
+responses swallowed at the port                 watchdog at the last drain point
+``scan_out`` unknown (Icarus, stub design)      unknown value on the outputs
+=============================================== ==================================================
+
+Verilator simulates two states, so the check for unknown values acts only in a
+four-state simulator. The bench also compiles with Icarus Verilog
+(``iverilog -g2012``), where it was seen to fail.
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with Verilator (``--binary --timing``) from the
+files that ``design.json`` lists and runs every plusargs entry from the
+repository root, with ``+period_ns`` added last. ``make bench-one TEST=NAME``
+runs one case. Logs go to ``build/tb/runs/``. A run passes when its last line,
+apart from Verilator's own closing lines, is ``BENCH PASS`` and no line reports
+a failure. These local builds use the kit's SRAM model (with ``FUNCTIONAL``
+defined) and the behavioural clock gate in ``tb/sg13g2_slgcp_1.v``. The sign-off
+tool supplies its own cell models, and ``signoff run signoff/tbs.toml --only
+design,bench`` is the reference result.
