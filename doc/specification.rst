@@ -96,11 +96,11 @@ Settings and commits
 Every setting reaches the datapath at a known sample, whatever the crossing
 delay, because it is applied by a commit that names the sample index. The input
 side (enable and coefficients) switches at the edge that loads the landing
-sample. The threshold switches two edges later, where the peak test of the same
-sample happens, and the gap and K seven edges later, at the frame stage. Each
-stage therefore sees exactly the settings in force for the samples that it
-handles, also when ``servo_valid`` has gaps. The pending bit holds off any
-further change until the last copy has switched.
+sample. The threshold, the gap and K each switch at the edge where the landing
+sample's data first reaches the stage that uses them (the peak test, the burst
+framer and the ratio operands), so each stage sees exactly the settings in
+force for the samples that it handles, also when ``servo_valid`` has gaps. The
+pending bit holds off any further change until the last copy has switched.
 
 Position pipeline and latency
 -----------------------------

@@ -22,3 +22,13 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
+
+[[fault]]
+patch = "tests/faults/unwrapped_commit_compare.patch"
+command = "tests/formal/run.sh"
+says = "Assert failed"
+
+[[fault]]
+patch = "tests/faults/uncleared_response_lane.patch"
+command = "tests/fourstate/run.sh"
+says = "FOURSTATE FAIL"

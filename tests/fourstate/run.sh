@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# Four-state reset check in Icarus: make four-state.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${FOURSTATE_OUT:-$root/build/fourstate}
+rtl=${FOURSTATE_RTL:-$root/rtl}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+files=$(python3 -c "import json,sys; print(' '.join(json.load(open('$root/design.json'))['files']))" | sed "s#rtl/#$rtl/#g")
+iverilog -g2012 -DFUNCTIONAL -o "$out/reset_check.vvp" -s tbs_reset_check \
+  $files "$root/tests/fourstate/tbs_reset_check.sv" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  2> >(grep -v "sorry: ifnone" >&2)
+vvp -n "$out/reset_check.vvp" | tee "$out/reset_check.log"
+grep -qx "FOURSTATE PASS" "$out/reset_check.log"
+! grep -q "FOURSTATE FAIL" "$out/reset_check.log"
