@@ -42,7 +42,7 @@ Initial reset
 ~~~~~~~~~~~~~
 
 Both reset pins start low with every ``servo_valid`` bit low. After nine fabric
-cycles (twelve servo cycles) the bench raises ``rst_servo_n`` at a falling edge
+cycles (more than twelve servo cycles) the bench raises ``rst_servo_n`` at a falling edge
 of ``clk_servo`` and then ``rst_fabric_n`` at the next falling edge of
 ``clk_fabric``. The third rising ``clk_servo`` edge after ``rst_servo_n`` rises
 is the release edge of the servo domain and global edge 0.
@@ -279,8 +279,8 @@ Results
 ~~~~~~~
 
 All twelve runs pass on the RTL, with Verilator 5.046 through ``signoff run
-signoff/tbs.toml --only design,bench`` (17.5 s for the bench check, about 5 s of
-it simulation).
+signoff/tbs.toml --only design,bench`` (about 18 s for the bench check, 5 s of it
+simulation).
 
 ================ ======== ========================= ================================
 Run              Servo    Latency (min/max cycles)  Other figures
@@ -307,29 +307,30 @@ Every check of the bench was seen to fail once on a bad input. The case faults
 were made in copies of the cases, and the port faults with a wrapper around the
 design that changed one port behaviour at a time.
 
-=============================================== ==================================================
-Bad input                                       Result
-=============================================== ==================================================
-a mandatory report word with one bit flipped    mismatch on channel 0, report 0
-a mandatory response added at the end           response never arrived
-the last response line removed                  response after the last expected one
-a live register range that excludes the value   mismatch on response 0
-a mandatory report added at the end             report never arrived
-an optional report with a foreign word          passes (the line is skipped)
-one position trigger moved by one edge          latency_max_cycles 17
-meta entry 11 doubled in the workload           samples_per_cycle 2.0000
-a servo line missing, a bad hex digit, op 07,   refused before the run starts
-a missing file
-``fab_in_ready`` high while ``rst_fabric_n``    ready high while the fabric domain is in reset
-is low
-``fab_in_ready`` high while ``rst_servo_n`` is  ready high while the servo domain is in reset
-low
-``fab_in_ready`` 24 cycles late, or never high  ready still low 16 cycles after the release
-``fab_out_data`` changing while stalled         word changed before it was taken
-``fab_out_valid`` high in a fabric reset        valid high while the fabric domain is in reset
-responses swallowed at the port                 watchdog at the last drain point
-``scan_out`` unknown (Icarus, stub design)      unknown value on the outputs
-=============================================== ==================================================
+================================================== ==================================================
+Bad input                                          Result
+================================================== ==================================================
+a mandatory report word with one bit flipped       mismatch on channel 0, report 0
+a mandatory response added at the end              response never arrived
+the last response line removed                     response after the last expected one
+a live register range that excludes the value      mismatch on response 0
+a mandatory report added at the end                report never arrived
+an optional report with a foreign word             passes (the line is skipped)
+one position trigger moved by one edge             latency_max_cycles 17
+meta entry 11 doubled in the workload              samples_per_cycle 2.0000
+``servo.hex`` one line short                       refused before the run starts
+a bad hex digit, op 07, a missing file             refused before the run starts
+``fab_in_ready`` high in a fabric reset            ready high while the fabric domain is in reset,
+                                                   at the initial reset and at a pulse in mid-run
+``fab_in_ready`` high in a servo reset             ready high while the servo domain is in reset
+``fab_in_ready`` 24 cycles late, or never high     ready still low 16 cycles after the release,
+                                                   at the initial reset and after a fabric and a
+                                                   servo pulse
+``fab_out_data`` changing while stalled            word changed before it was taken
+``fab_out_valid`` high in a fabric reset           valid high while the fabric domain is in reset
+responses swallowed at the port                    watchdog at the last drain point
+``scan_out`` unknown (Icarus, stub design)         unknown value on the outputs
+================================================== ==================================================
 
 Verilator simulates two states, so the check for unknown values acts only in a
 four-state simulator. The bench also compiles with Icarus Verilog

@@ -386,7 +386,7 @@ module tbs_tb;
       load_case();
     end
 
-    // both pins low for nine fabric cycles (twelve servo cycles) with valid low
+    // both pins low for nine fabric cycles with valid low
     repeat (9) @(negedge clk_fabric);
     @(negedge clk_servo);
     rst_servo_n = 1'b1;
