@@ -16,18 +16,63 @@ module tbs_peak_detector (
   output logic [10:0]        peak_amplitude    // s6
 );
 
+  // Carry-save row, x + y + z = sum + carry with carry[0] clear
+  function automatic logic [43:0] carry_save(logic [21:0] x, logic [21:0] y, logic [21:0] z);
+    logic [21:0] sum;
+    logic [21:0] carry;
+    sum = x ^ y ^ z;
+    carry = {x[20:0] & y[20:0] | x[20:0] & z[20:0] | y[20:0] & z[20:0], 1'b0};
+    return {sum, carry};
+  endfunction
+
   // PEAK TEST
   logic               above;
   logic               is_peak;
   logic [17:0]        rise;             // a
-  logic [18:0]        span;             // a + b
-  logic [20:0]        span_triple;      // 3 (a + b)
 
   assign above = !y_last[17] && (y_last[16:0] > {1'b0, threshold});
   assign is_peak = y_valid && above && (y_last >= y_before) && (y_last > y_newest);
   assign rise = 18'(y_last - y_before);
-  assign span = 19'(20'(y_last) + 20'(y_last) - 20'(y_before) - 20'(y_newest));
-  assign span_triple = 21'(22'(y_last) * 22'sd6 - 22'(y_before) * 22'sd3 - 22'(y_newest) * 22'sd3);
+
+  // SPAN AND TRIPLE
+  // Both sums are reduced in carry-save rows ahead of one adder each, to keep
+  // s2 short. Each is the inverse of its negation, so ~(2y) and ~(4y) supply
+  // the minus signs without extra carry-ins: a + b = ~(yb + yn + ~2yl) and
+  // 3 (a + b) = ~(3yb + 3yn + ~4yl + ~2yl + 1).
+  logic [21:0] last_wide;
+  logic [21:0] before_wide;
+  logic [21:0] newest_wide;
+  logic [21:0] span_sum;
+  logic [21:0] span_carry;
+  logic [21:0] before_sum;
+  logic [21:0] before_carry;
+  logic [21:0] newest_sum;
+  logic [21:0] newest_carry;
+  logic [21:0] merged_sum;
+  logic [21:0] merged_carry;
+  logic [21:0] triple_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0] triple_carry;
+  logic [21:0] span_full;
+  logic [21:0] triple_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [18:0] span;                    // a + b
+  logic [20:0] span_triple;             // 3 (a + b)
+
+  assign last_wide = 22'(y_last);
+  assign before_wide = 22'(y_before);
+  assign newest_wide = 22'(y_newest);
+
+  assign {span_sum, span_carry} = carry_save(before_wide, newest_wide, ~(last_wide << 1));
+  assign span_full = ~(span_sum + span_carry);
+  assign span = span_full[18:0];
+
+  assign {before_sum, before_carry} = carry_save(before_wide << 1, before_wide, newest_wide << 1);
+  assign {newest_sum, newest_carry} = carry_save(newest_wide, ~(last_wide << 2), ~(last_wide << 1));
+  assign {merged_sum, merged_carry} = carry_save(before_sum, before_carry, newest_sum);
+  assign {triple_sum, triple_carry} = carry_save(merged_sum, merged_carry, newest_carry);
+  assign triple_full = ~(triple_sum + {triple_carry[21:1], 1'b1});
+  assign span_triple = triple_full[20:0];
 
   // S2
   // A peak has 0 <= a < 2^18 and 0 < a + b < 2^19.

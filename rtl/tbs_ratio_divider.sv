@@ -1,4 +1,4 @@
-// Position and speed divider, P then S through one radix-4 restoring pipeline.
+// Position and speed divider, P then S through one radix-4 restoring step.
 module tbs_ratio_divider (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +15,7 @@ module tbs_ratio_divider (
 );
 
   // The dividend's high part is the first partial remainder, and its low
-  // 16 bits shift out two a stage while the quotient bits shift in.
+  // 16 bits shift out two a step while the quotient bits shift in.
   typedef struct packed {
     logic [30:0] remainder;
     logic [15:0] bits;
@@ -56,16 +56,26 @@ module tbs_ratio_divider (
   // SEQUENCE
   // Edge numbers count from the edge that loads the confirming sample of
   // stripe C3 into the input register. Frames are at least 36 edges apart,
-  // so one division pair is in flight at a time.
+  // so one division pair is in flight at a time. P steps at edges 9 to 15
+  // and S at edges 19 to 25. The eighth step of each is the same step logic
+  // in the following cycle, read straight into the lane.
   logic [4:0] edge_number;
+  logic       first_step;             // the step reads s8_state
+  logic       next_step;              // the step reads s9_state
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_number <= '0;
-    end else if (frame_done) begin
-      edge_number <= 5'd8;
-    end else if (edge_number != 5'd0) begin
-      edge_number <= edge_number == 5'd25 ? 5'd0 : edge_number + 5'd1;
+      first_step <= 1'b0;
+      next_step <= 1'b0;
+    end else begin
+      if (frame_done) begin
+        edge_number <= 5'd8;
+      end else if (edge_number != 5'd0) begin
+        edge_number <= edge_number == 5'd25 ? 5'd0 : edge_number + 5'd1;
+      end
+      first_step <= frame_done | (edge_number == 5'd17);
+      next_step <= (edge_number >= 5'd8 && edge_number <= 5'd14) || (edge_number >= 5'd18 && edge_number <= 5'd24);
     end
   end
 
@@ -73,30 +83,43 @@ module tbs_ratio_divider (
   // For D >= 0 the dividend is W = 2^16 D + AC and q = floor(W / 2AC). For
   // D < 0 the dividend is -W, one divisor less, which gives q - 1, so the
   // bit-inverted quotient is -q. A negative -W means q = 0.
-  logic        s7_negative;
+  logic        difference_negative;
   logic        ac_low_zero;
-  logic [16:0] ac_high_negated;       // (AC[15:0] == 0) - AC[31:16]
   logic [32:0] difference_wide;
   logic [32:0] ac_high_wide;
-  logic [32:0] high_positive;
-  logic [32:0] high_negative;
+  logic [32:0] high_sum;              // D + AC[31:16]
+  logic [32:0] high_sum_less_one;     // D + AC[31:16] - 1
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] operand_high;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] operand_low;
 
-  assign s7_negative = frame_difference[31];
+  assign difference_negative = frame_difference[31];
   assign ac_low_zero = frame_ac[15:0] == 16'd0;
-  assign ac_high_negated = 17'(ac_low_zero) - {1'b0, frame_ac[31:16]};
   assign difference_wide = {frame_difference[31], frame_difference};
   assign ac_high_wide = {17'd0, frame_ac[31:16]};
-  assign high_positive = difference_wide + ac_high_wide;
-  assign high_negative = ~difference_wide + 33'(signed'(ac_high_negated));
-  assign operand_high = s7_negative ? high_negative : high_positive;
-  assign operand_low = s7_negative ? 16'(~frame_ac[15:0] + 16'd1) : frame_ac[15:0];
+  assign high_sum = difference_wide + ac_high_wide;
+
+  // The high part of -W is -(D + AC[31:16]) when AC[15:0] is zero and one
+  // less otherwise. Both are inversions of a sum formed beside high_sum
+  // (adding all ones in a carry-save row), so no increment follows an adder.
+  assign high_sum_less_one = (difference_wide ~^ ac_high_wide) + {difference_wide[31:0] | ac_high_wide[31:0], 1'b0};
+
+  always_comb begin
+    if (!difference_negative) begin
+      operand_high = high_sum;
+    end else if (ac_low_zero) begin
+      operand_high = ~high_sum_less_one;
+    end else begin
+      operand_high = ~high_sum;
+    end
+  end
+
+  assign operand_low = difference_negative ? 16'(~frame_ac[15:0] + 16'd1) : frame_ac[15:0];
 
   // S8
-  // After P leaves s8, s8 takes K, and S starts from there at edge 18.
+  // K replaces the operands once the first P step has read them. The
+  // divisor halves to AC at edge 16, after the last P step.
   divide_t     s8_state;
   logic [30:0] s8_divisor;
   logic [32:0] s8_triple;              // three divisors
@@ -117,8 +140,8 @@ module tbs_ratio_divider (
         s8_state <= {operand_high[30:0], operand_low};
         s8_divisor <= {frame_ac[29:0], 1'b0};
         s8_triple <= 33'({frame_ac[29:0], 2'b00}) + 33'({frame_ac[29:0], 1'b0});
-        s8_negative <= s7_negative;
-        s8_zero <= s7_negative & operand_high[32];
+        s8_negative <= difference_negative;
+        s8_zero <= difference_negative & operand_high[32];
       end else if (edge_number == 5'd8) begin
         s8_state <= {15'd0, speed_constant};
       end
@@ -127,58 +150,42 @@ module tbs_ratio_divider (
         s8_triple <= {1'b0, s8_triple[32:1]};
       end
       if (edge_number == 5'd17) begin
-        speed_overflow <= s8_state.remainder >= s8_divisor;
+        speed_overflow <= s8_divisor[30:16] == 15'd0 && s8_state.remainder[15:0] >= s8_divisor[15:0];
       end
     end
   end
 
-  // S9 TO S15
-  // The stages run every cycle. P passes them at edges 9 to 15, S at 19 to 25.
+  // S9
+  // One step serves all sixteen steps. Between divisions the step input is
+  // forced to zero, so the registers settle at zero and stop toggling, and
+  // no hold enable sits in the step's path.
+  divide_t step_input;
+  divide_t step_next;
   divide_t s9_state;
-  divide_t s10_state;
-  divide_t s11_state;
-  divide_t s12_state;
-  divide_t s13_state;
-  divide_t s14_state;
-  divide_t s15_state;
   logic    s15_position_valid;
   logic    s15_speed_valid;
+
+  assign step_input = ({47{first_step}} & s8_state) | ({47{next_step}} & s9_state);
+  assign step_next = divide_pair(step_input, s8_divisor, s8_triple);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s9_state <= '0;
-      s10_state <= '0;
-      s11_state <= '0;
-      s12_state <= '0;
-      s13_state <= '0;
-      s14_state <= '0;
-      s15_state <= '0;
       s15_position_valid <= 1'b0;
       s15_speed_valid <= 1'b0;
     end else begin
-      s9_state <= divide_pair(s8_state, s8_divisor, s8_triple);
-      s10_state <= divide_pair(s9_state, s8_divisor, s8_triple);
-      s11_state <= divide_pair(s10_state, s8_divisor, s8_triple);
-      s12_state <= divide_pair(s11_state, s8_divisor, s8_triple);
-      s13_state <= divide_pair(s12_state, s8_divisor, s8_triple);
-      s14_state <= divide_pair(s13_state, s8_divisor, s8_triple);
-      s15_state <= divide_pair(s14_state, s8_divisor, s8_triple);
+      s9_state <= step_next;
       s15_position_valid <= edge_number == 5'd14;
       s15_speed_valid <= edge_number == 5'd24;
     end
   end
 
-  // LAST STEP
+  // RESULTS
   // The last two quotient bits go straight into the report word.
-  /* verilator lint_off UNUSEDSIGNAL */
-  divide_t     last_state;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] quotient;
 
-  assign last_state = divide_pair(s15_state, s8_divisor, s8_triple);
-  assign quotient = last_state.bits;
+  assign quotient = step_next.bits;
 
-  // RESULTS
   always_comb begin
     if (s8_zero) begin
       position = 16'd0;
