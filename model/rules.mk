@@ -1,4 +1,4 @@
-MODEL_TAPS ?= 12
+MODEL_TAPS ?= 8
 
 .PHONY: cases model-test
 
