@@ -35,7 +35,8 @@ Samples have no back-pressure. A sample is taken on every rising edge of
 ``clk_servo`` at which its ``servo_valid`` bit is high. Both links transfer one
 word on every rising edge of ``clk_fabric`` at which valid and ready are both
 high. A word presented on ``fab_out_data`` with ``fab_out_valid`` high is held
-unchanged until it is taken.
+unchanged until it is taken, and between words ``fab_out_data`` keeps the last
+word that was presented (zero after a fabric reset).
 
 Resets
 ------
