@@ -171,6 +171,12 @@ Outbound word held                          ``fab_out_valid`` high and ``fab_out
                                             same ``fab_out_data`` at the next. Waived around a
                                             fabric reset, which clears the ``fab_out``
                                             register.
+Last word kept                              ``fab_out_valid`` low at an edge, then
+                                            ``fab_out_data`` equal to the last word presented
+                                            with ``fab_out_valid`` high, or zero if a fabric
+                                            reset came since. Not checked inside the same
+                                            window around a fabric reset, where the bench
+                                            only notes the word it sees.
 No unknown outputs                          ``fab_in_ready``, ``fab_out_valid``, ``scan_out``
                                             and ``fab_out_data`` (while valid) carry no X or Z
                                             after both initial release edges.
@@ -249,7 +255,12 @@ Run              Covers
                  (the throughput figure)
 ``registers``    reset values, scratch and read-only registers, shadow register bits,
                  unmapped addresses, malformed words and packets, truncated shape loads,
-                 sample counters of disabled channels
+                 every shadow register of every channel written in both channel orders and
+                 read back, a commit a few samples ahead with index bit 3 set on every
+                 channel, a rejected shadow write, apply shape and commit on every channel
+                 with STATUS read before and after its clear, sharp pulses through the
+                 directly written coefficients (a + b from 2^16 to 2^17) read back as
+                 history records, sample counters of disabled channels
 ``commits``      commits in mid-stream on every channel, inside and between C bursts, a late
                  commit while valid is held low, the 2^23 boundary between a pending and a
                  late commit
@@ -287,7 +298,7 @@ Run              Servo    Latency (min/max cycles)  Other figures
                  edges
 ================ ======== ========================= ================================
 ``workload``     26,001   16 / 16                   samples_per_cycle 4.0000
-``registers``    13,101   no position report
+``registers``    20,101   no position report
 ``commits``      21,601   16 / 16
 ``commit_gap``   19,601   16 / 16
 ``arithmetic``   191,851  16 / 16
@@ -327,6 +338,8 @@ a bad hex digit, op 07, a missing file             refused before the run starts
                                                    at the initial reset and after a fabric and a
                                                    servo pulse
 ``fab_out_data`` changing while stalled            word changed before it was taken
+``fab_out_data`` loaded between words              data changed between words (mutant 90 of the
+                                                   sign-off draw, below)
 ``fab_out_valid`` high in a fabric reset           valid high while the fabric domain is in reset
 responses swallowed at the port                    watchdog at the last drain point
 ``scan_out`` unknown (Icarus, stub design)         unknown value on the outputs
@@ -335,6 +348,77 @@ responses swallowed at the port                    watchdog at the last drain po
 Verilator simulates two states, so the check for unknown values acts only in a
 four-state simulator. The bench also compiles with Icarus Verilog
 (``iverilog -g2012``), where it was seen to fail.
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/tbs.toml --only mutants``,
+default seed) draws 30 mutants over all modules and 20 more in control logic.
+Five of the drawn mutants outlive every run. For each of them we found that no
+input can change an output, but the tool could not prove it within its time
+limit, so they count as survivors.
+
+=================== ============ ============ ======================================
+Draw                Caught       Needed       Survivors
+=================== ============ ============ ======================================
+all modules         26 of 30     26           3, 4, 6, 29
+control logic       19 of 20     14           104
+=================== ============ ============ ======================================
+
+Before the ``registers`` run took its present form and the bench checked the
+last word kept, the counts were 23 of 30 and 16 of 20. The new tests catch
+mutants 9, 10 and 15 of the first draw and 90, 92 and 106 of the second. Three
+further mutants of the first draw are proved equivalent by the tool and
+replaced.
+
+Survivors
+~~~~~~~~~
+
+Mutant 3, ``tbs_history_writer``, ``record_valid`` inverted in the test that
+sets ``read_waiting``. The decoder holds ``history_read_request`` until it sees
+the grant, and the grant is already low in a record-write cycle, so a read
+that meets a record write is issued one cycle later with or without
+``read_waiting``. The mutant adds a second read of the same slot one or two
+cycles after the grant. Its record reaches the decoder at most two edges after
+the real one. The decoder is then still waiting for response credit, because
+the response register that it has just loaded blocks credit for a cycle, and
+it takes ``history_read_valid`` only in its data state, which it enters again
+three edges later at the earliest. Only the SRAM sees the extra read.
+
+Mutant 4, ``tbs_lpos_viterbi``, ``restart_pending`` stuck at 0. The flag is
+needed only for a frame error in the cycle of ``frame_done`` or in the two
+cycles after it. A burst-count error and ``frame_done`` leave the framer from
+the same register stage, each driven by its own peak, and peaks are at least
+two taken samples (two edges) apart. The peak after stripe C3 cannot close C
+with an error, because C then holds exactly four stripes, so the earliest
+burst-count error needs C4 and one more peak and comes 4 edges after
+``frame_done`` at the soonest. An idle timeout needs 65,536 samples without a
+peak and C3 restarts that count. Its error leaves the framer 4 edges after its
+sample, sooner than any pulse of a peak confirmed at that sample or later, so it
+comes before the C3 pulse or 65,536 samples after it.
+
+Mutant 6, ``tbs_burst_framer``, bit 1 of ``idle_count`` inverted at the
+register output. Every reader of the counter sees the stored value with bit 1
+inverted, and the increment is applied to that view. After n increments the
+counter then reads n for odd n and n xor 2 for even n. The timeout compares it
+with 65,535 after 65,535 increments, an odd number, so the timeout comes at
+exactly the same sample. Nothing else reads the counter.
+
+Mutant 29, ``tbs_ratio_divider``, bit 0 of ``difference_wide ~^ ac_high_wide``
+inverted. This sum is used only when D < 0 and AC[15:0] is zero. With m =
+AC[31:16] the dividend is then 2^16 n, where n = -D - m, and the divisor 2 AC
+is 2^17 m. The mutant turns n into n + 1 when n is even and into n - 1 when n
+is odd, which never changes the sign of n. The quotient floor(n / 2m) could
+change only if n + 1 (or n) were a multiple of the even number 2m, which the
+parity rules out. The ``arithmetic``
+run has such frames (AC = 2^17, ties of both signs on channels 0 and 1).
+
+Mutant 104, ``tbs_burst_framer``, ``shifted`` stuck at 1. The metrics then
+take stripes 5 and 6 of an A or B burst as well. A burst with more than five
+stripes closes with a frame error, so the framer goes to HUNT and the detector
+restarts, and the next A burst that can lead to a frame starts with stripe A0,
+which sets MA afresh (MB alike at B0). The corrupted metric never reaches a
+completed frame.
 
 Running the bench
 -----------------

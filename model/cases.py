@@ -69,9 +69,14 @@ ALL_OFFSETS = (0x00, 0x01, 0x02, 0x03) + tuple(range(0x10, 0x20)) + tuple(range(
     + tuple(range(0x28, 0x2D))
 
 
+def wide_taps(channel):
+    # large coefficients of alternating sign, none below 26 in size
+    return [(31 - (t + channel) % 6) * (1 if t % 2 == 0 else -1) & 0x3F for t in range(8)]
+
+
 @run
 def registers(taps):
-    builder = Builder("registers", 7500, seed=2, taps=taps)
+    builder = Builder("registers", 14500, seed=2, taps=taps)
 
     # reset values
     for address in range(5):
@@ -117,14 +122,69 @@ def registers(taps):
     read_channel(builder, at, 0, range(0x10, 0x20))
     builder.send_all(at, [read_word(0x0002), read_word(0x0003)])
 
-    # sample counters with channels disabled
-    builder.valid[5000:6000, 0] = True
-    builder.valid[5000:6000:2, 1] = True
-    builder.valid[5100:5200, 2] = True
-    builder.valid[5500:5501, 3] = True
-    builder.pause(6500)
+    # every channel's shadow registers, written in both channel orders
+    shadow_offsets = (0x00, 0x01, 0x02, 0x03) + tuple(range(0x10, 0x10 + 8))
+    first_pass = {c: [c % 2, 0x0F00 + 0x111 * c, 0x0E00 + 0x22 * c, 0x0D000000 + 0x10101 * c]
+                  + [(5 * c + t + 1) & 0x3F for t in range(8)] for c in range(4)}
+    second_pass = {c: [1, 2000 + 7 * c, 4 + c, 0x1234567 * (c + 1)] + wide_taps(c) for c in range(4)}
+    for values, order in ((first_pass, range(4)), (second_pass, range(3, -1, -1))):
+        for channel in order:
+            builder.send_all(4400, [write_word(channel_address(channel, offset), value)
+                                    for offset, value in zip(shadow_offsets, values[channel])])
+        for channel in order:
+            read_channel(builder, 4400, channel, shadow_offsets)
+
+    # A few zero samples first, so each commit below names an index up to 7
+    # samples ahead with bit 3 set, which would land late if that bit were lost.
+    counts = (5, 3, 7, 10)
+    targets = (8, 9, 12, 14)
     for channel in range(4):
-        read_channel(builder, 6500, channel, COUNTER_OFFSETS + (0x20,))
+        builder.valid[1700 + 20 * channel:1700 + 20 * channel + counts[channel], channel] = True
+        assert 0 < targets[channel] - counts[channel] < 8 and targets[channel] & 8
+
+    # rejects of every kind while the commit waits, each read and cleared
+    at = 8000
+    for channel in range(4):
+        status = channel_address(channel, 0x20)
+        clear = [write_word(status, 0x4), read_word(status)]
+        builder.send_all(at, [commit_word(channel, targets[channel]), read_word(status),
+                              write_word(channel_address(channel, 0x01), 1), read_word(status)] + clear
+                         + [apply_word(channel, 5), read_word(status)] + clear
+                         + [commit_word(channel, 0), read_word(status)] + clear
+                         + [read_word(channel_address(channel, 0x2C)), read_word(channel_address(channel, 0x01))])
+
+    # Sharp alternating pulses through the coefficients written above give
+    # a + b from 2^16 up to nearly 2^17 in the peak fraction.
+    window = 9500
+    for channel in range(4):
+        start = window + 30 * channel
+        builder.valid[start:start + 50, channel] = True
+
+    # disabled again before the counter section, then the records read back
+    at = 10000
+    for channel in range(4):
+        builder.send_all(at, [write_word(channel_address(channel, 0x00), 0),
+                              commit_word(channel, counts[channel] + 50)])
+    for channel in range(4):
+        builder.send(at, history_word(channel, 0, 24))
+        read_channel(builder, at, channel, (0x20, 0x25, 0x2C))
+
+    # sample counters with channels disabled
+    builder.valid[12000:13000, 0] = True
+    builder.valid[12000:13000:2, 1] = True
+    builder.valid[12100:12200, 2] = True
+    builder.valid[12500:12501, 3] = True
+
+    # pulses in the window, from the landing sample on
+    for channel in range(4):
+        stream = builder.stream(channel, noise=0)
+        position = counts[channel] + 6
+        for step in range(18):
+            magnitude = builder.rng.randint(80, 127)
+            stream.signal[position + step] = magnitude if step % 2 == 0 else -magnitude
+    builder.pause(13500)
+    for channel in range(4):
+        read_channel(builder, 13500, channel, COUNTER_OFFSETS + (0x20,))
     builder.drain_point()
     return builder
 

@@ -5,7 +5,7 @@ import numpy as np
 import pytest
 
 from model import tbs_arith as arith
-from model.cases import check_greedy
+from model.cases import RUNS, check_greedy, wide_taps
 from model.tbs_model import (FRAME_ERROR, POSITION, SPEED, ChannelTrace, Framer, commit_waits, resolve_lane,
                              run_channel)
 from model.tbs_model import Settings
@@ -148,6 +148,18 @@ def test_bad_count_in_a_is_a_frame_error():
 
 
 # COMMITS
+
+def test_register_pulses_reach_a_wide_span():
+    # the registers run must drive bit 16 of a + b on every channel
+    case = RUNS["registers"](8).case()
+    for channel in range(4):
+        x = case.samples[case.valid[:, channel], channel]
+        coeffs = np.array([arith.to_signed(value, 6) for value in wide_taps(channel)])
+        y = arith.filter_outputs(x, np.tile(coeffs, (len(x), 1)))
+        spans = [2 * y[n] - y[n - 1] - y[n + 1] for n in range(1, len(y) - 1)
+                 if arith.is_peak(y[n - 1], y[n], y[n + 1], 2000)]
+        assert sum(1 for span in spans if span >> 16 == 1) >= 3
+
 
 def test_commit_wrap_rule():
     assert commit_waits(0x000100, 0xFFFFF0)

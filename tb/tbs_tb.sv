@@ -115,6 +115,7 @@ module tbs_tb;
   bit          prev_out_valid = 0;
   bit          prev_out_ready = 0;
   logic [63:0] prev_out_data = 0;
+  logic [63:0] kept_out_data = 0;     // last word presented, zero after a fabric reset
   int          report_ptr [4];
   int          response_ptr = 0;
   int          words_received = 0;
@@ -656,6 +657,19 @@ module tbs_tb;
                        prev_out_data, fab_out_valid, fab_out_data));
         return;
       end
+    end
+
+    // last word kept between words
+    // Inside the reset window the register may or may not be cleared yet, so
+    // the bench only records what it sees there and checks from the window's end.
+    if (fabric_near_reset(e)) begin
+      kept_out_data = fab_out_valid ? fab_out_data : '0;
+    end else if (fab_out_valid) begin
+      kept_out_data = fab_out_data;
+    end else if (released_once && fab_out_data !== kept_out_data) begin
+      fail($sformatf("fab_out_data changed between words (kept %016h, now %016h)",
+                     kept_out_data, fab_out_data));
+      return;
     end
   endtask
 
