@@ -220,7 +220,8 @@ def commits(taps):
 
     first = st.matched_taps()
     second = st.matched_taps(scale=24)
-    second = [second[0], second[1] + 2] + second[2:7] + [second[7] - 3]
+    # tap 8 comes from the upper shape SRAM, so the second shape gives it a value
+    second = [second[0], second[1] + 2] + second[2:7] + [second[7] - 3, 4]
     builder.send_all(1, shape_words(1, first) + shape_words(2, second))
     commits_setup(builder, range(4), geometries, 1)
 

@@ -1,4 +1,4 @@
-MODEL_TAPS ?= 8
+MODEL_TAPS ?= 9
 
 .PHONY: cases model-test
 

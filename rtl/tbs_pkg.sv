@@ -2,7 +2,7 @@
 package tbs_pkg;
 
   // FILTER
-  parameter int TAPS = 8;
+  parameter int TAPS = 9;
   parameter int COEFF_WIDTH = 6;
 
   // BLOCK

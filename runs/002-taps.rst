@@ -15,6 +15,7 @@ without the buffers that ABC inserts; area includes the six SRAMs
 TAPS  Cells   Area (um2)   Flip-flops
 ===== ======= ============ =========
 8     75,433  1,424,879    9,258
+9     77,120  1,519,088    9,434
 12    83,485  1,600,176    9,818
 16    93,271  1,716,679    10,342
 ===== ======= ============ =========
@@ -27,11 +28,18 @@ each channel; the table above is after that change.
 
 Every value of the range lies well above the estimate, because the kit has no
 full-adder cell and its flip-flops are large (a plain ``sg13g2_dfrbpq_1`` is
-49 um2). Each tap costs about 2,000 cells over the four channels. We therefore
-set ``TAPS = 8``, the value nearest the estimate. The bench vectors were
-regenerated at 8 taps (``make cases``) and all twelve runs pass.
+49 um2). Each tap costs about 2,000 cells over the four channels, so the
+smallest value comes nearest.
+
+At 8 taps, though, the upper shape SRAM (taps 8 to 15) is written by shape
+loads and never read, and synthesis removes it: the netlist at 8 taps holds
+five SRAMs (354,395 um2 in the table's area) against the specification's six.
+The smallest value at which both shape SRAMs serve the filter is 9, so we set
+``TAPS = 9``. The bench vectors were regenerated at 9 taps (``make cases``),
+with the second shape of the ``commits`` run giving tap 8 a value so that the
+upper SRAM's path is checked bit for bit, and all twelve runs pass.
 
 The locked size (``cells = 63000``) is the structure check's planned size; the
-synthesized netlist at 8 taps is 1.2 times it, within the 1.5 times that the
+synthesized netlist at 9 taps is 1.22 times it, within the 1.5 times that the
 check allows. The placed count, with scan, the clock trees and repair in, is
 measured at placement.
