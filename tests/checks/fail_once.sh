@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Shows that each check fails on a bad input. bad_inputs.py copies the placed
+# database and breaks one thing in each copy: a cell moved into the notch, a
+# cell put against an SRAM, the lower SRAM of a pair turned upright,
+# servo_sample0[0] moved to the west edge, a VDD stripe on TopMetal2, about
+# 65% of the core filled with extra buffers, a lockup latch removed (with the
+# chain file to match), and every clone of the most cloned register merged
+# back into it. It also writes flow/config.mk with MAX_ROUTING_LAYER set to
+# TopMetal2, and a chain file that gives chain 0 one flop more than it has,
+# which the scan shift simulation must reject. A missing database and a
+# missing chain file must fail as well.
+# Run from the repository root: tests/checks/fail_once.sh [DATABASE [CHAINS]]
+set -u
+
+database=${1:-build/flow/results/ihp-sg13g2/tbs/base/3_place.odb}
+chains=${2:-build/dft/scan_chains.txt}
+out=${BAD_INPUT_DIR:-/tmp/tbs_bad_inputs}
+mkdir -p "$out"
+
+python3 tests/checks/bad_inputs.py "$database" --chains "$chains" --config flow/config.mk --out "$out" || {
+  echo "FAIL fail_once: bad inputs could not be made"
+  exit 1
+}
+
+# BASELINE
+python3 scripts/checks/floorplan.py "$database" --chains "$chains" > "$out/base_floorplan.log" 2>&1
+python3 scripts/checks/fanout.py "$database" > "$out/base_fanout.log" 2>&1
+
+status=0
+expect_fail() {
+  local case=$1 item=$2 base=$3
+  shift 3
+  "$@" > "$out/$case.log" 2>&1
+  local code=$?
+  if [ $code -ne 0 ] && grep -q "^FAIL $item" "$out/$case.log"; then
+    if grep -q "^FAIL $item" "$base" 2>/dev/null; then
+      echo "failed   $case: $item (it fails on the unmodified input too)"
+    else
+      echo "failed   $case: $item, as it should"
+    fi
+    awk -v item="FAIL $item" 'index($0, item) == 1 { show = 3; print; next }
+      show > 0 && /^    / { print; show--; next } { show = 0 }' "$out/$case.log" | sed 's/^/         /'
+  else
+    echo "PASSED   $case: $item did not fail (exit $code), see $out/$case.log"
+    status=1
+  fi
+}
+
+# FLOORPLAN CHECK
+floorplan="python3 scripts/checks/floorplan.py"
+expect_fail cell_in_notch notch "$out/base_floorplan.log" $floorplan "$out/cell_in_notch.odb" --chains "$chains"
+expect_fail cell_by_sram keepouts "$out/base_floorplan.log" $floorplan "$out/cell_by_sram.odb" --chains "$chains"
+expect_fail lower_sram_upright sram_orientation "$out/base_floorplan.log" $floorplan "$out/lower_sram_upright.odb" --chains "$chains"
+expect_fail pin_on_west pins "$out/base_floorplan.log" $floorplan "$out/pin_on_west.odb" --chains "$chains"
+expect_fail grid_on_top_metal2 layers "$out/base_floorplan.log" $floorplan "$out/grid_on_top_metal2.odb" --chains "$chains"
+expect_fail overfull utilization "$out/base_floorplan.log" $floorplan "$out/overfull.odb" --chains "$chains"
+expect_fail lockup_removed scan "$out/base_floorplan.log" $floorplan "$out/lockup_removed.odb" --chains "$out/lockup_removed.chains.txt"
+expect_fail top_layer layers "$out/base_floorplan.log" $floorplan "$database" --chains "$chains" --config "$out/top_layer.config.mk"
+expect_fail no_chain_file scan "$out/base_floorplan.log" $floorplan "$database" --chains "$out/missing.chains.txt"
+expect_fail no_database floorplan /dev/null $floorplan "$out/missing.odb" --chains "$chains"
+
+# FANOUT CHECK
+expect_fail clones_merged fanout "$out/base_fanout.log" python3 scripts/checks/fanout.py "$out/clones_merged.odb"
+expect_fail no_database_fanout fanout /dev/null python3 scripts/checks/fanout.py "$out/missing.odb"
+
+# SCAN SHIFT SIMULATION
+if [ "${SKIP_SCAN_SHIFT:-0}" != 1 ]; then
+  awk '$1 == "chain" && $2 == 0 { $5 = $5 + 1 } { print }' "$chains" > "$out/long_chain.chains.txt"
+  SCAN_SHIFT_DIR=$out/scan_shift expect_fail long_chain scan_shift /dev/null scripts/checks/scan_shift.sh "$database" "$out/long_chain.chains.txt"
+fi
+
+exit $status
