@@ -19,12 +19,9 @@ module tbs_out_arbiter #(
   localparam int INDEX_WIDTH = $clog2(LANES);
 
   // ROUND-ROBIN PICK
-  logic                   load;
   logic                   found;
   logic [INDEX_WIDTH-1:0] pick;
   logic [INDEX_WIDTH-1:0] last;
-
-  assign load = ~out_valid | out_ready;
 
   // Lanes after the last one served come first, then the rest from lane 0.
   always_comb begin
@@ -43,24 +40,55 @@ module tbs_out_arbiter #(
     end
   end
 
+  // LANE POP
+  // A lane is popped only while the skid register is empty, a registered
+  // condition, so fab_out_ready reaches no further than the two output
+  // registers by the west edge. The lanes sit by their channels across the die.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        incoming;
+  logic [63:0] incoming_data;
+
+  assign incoming = ~skid_valid & found;
+  assign incoming_data = lane_data[pick];
+
   always_comb begin
     lane_pop = '0;
-    if (load && found) begin
+    if (incoming) begin
       lane_pop[pick] = 1'b1;
     end
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT AND SKID REGISTERS
+  logic out_free;
+
+  assign out_free = ~out_valid | out_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= 64'd0;
+      skid_valid <= 1'b0;
+      skid_data <= 64'd0;
       last <= INDEX_WIDTH'(LANES - 1);
-    end else if (load) begin
-      out_valid <= found;
-      if (found) begin
-        out_data <= lane_data[pick];
+    end else begin
+      if (incoming) begin
         last <= pick;
+      end
+
+      if (skid_valid) begin
+        if (out_ready) begin
+          out_data <= skid_data;
+          skid_valid <= 1'b0;
+        end
+      end else if (out_free) begin
+        out_valid <= incoming;
+        if (incoming) begin
+          out_data <= incoming_data;
+        end
+      end else if (incoming) begin
+        skid_valid <= 1'b1;
+        skid_data <= incoming_data;
       end
     end
   end
