@@ -1,0 +1,86 @@
+export TBS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export TBS_FLOW := $(TBS_ROOT)/flow
+export TBS_BUILD := $(TBS_ROOT)/build/flow
+TBS_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+TBS_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# DESIGN
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME := $(shell python3 -c 'import json; print(json.load(open("$(TBS_ROOT)/design.json"))["top"])')
+export DESIGN_NICKNAME = tbs
+export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join("$(TBS_ROOT)/" + f for f in json.load(open("$(TBS_ROOT)/design.json"))["files"]))')
+export VERILOG_INCLUDE_DIRS := $(shell python3 -c 'import json; print(" ".join("$(TBS_ROOT)/" + f for f in json.load(open("$(TBS_ROOT)/design.json")).get("inc", [])))')
+export SYNTH_HDL_FRONTEND = slang
+
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# CONSTRAINTS
+
+# The flow reads the functional SDC with scan_enable and test_mode free, so that
+# repair sees the shift paths too. POST_CTS_TCL sources it again by this name,
+# since SDC_FILE is unset by then.
+export SDC_FILE = $(TBS_ROOT)/constraints/tbs_func.sdc
+export TBS_FLOW_SDC = $(SDC_FILE)
+export TBS_SCAN_FREE = 1
+
+# LIBRARIES
+
+export ADDITIONAL_LEFS = $(TBS_SRAM_DIR)/lef/$(TBS_SRAM).lef
+export ADDITIONAL_LIBS = $(TBS_SRAM_DIR)/lib/$(TBS_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(TBS_SRAM_DIR)/lib/$(TBS_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(TBS_SRAM_DIR)/lib/$(TBS_SRAM)_typ_1p20V_25C.lib
+# the SRAM's fast view is characterized at -55 C, the cells' at -40 C
+export ADDITIONAL_FAST_LIBS = $(TBS_SRAM_DIR)/lib/$(TBS_SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+# Synthesis maps against the slow corner, which is the one that binds setup.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export LOAD_ADDITIONAL_FILES = 0
+
+# SYNTHESIS
+
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+
+-include $(TBS_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(TBS_BUILD)/floorplan/floorplan.tcl
+export MAKE_TRACKS = $(TBS_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(TBS_FLOW)/fastroute.tcl
+export TAPCELL_TCL = $(TBS_FLOW)/tapcell.tcl
+export PDN_TCL = $(TBS_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TBS_FLOW)/post_floorplan.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.55
+# Scan stitching after global placement changes the netlist, so timing-driven
+# placement would rebuffer a design that is about to change.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TBS_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TBS_FLOW)/post_detail_place.tcl
+
+# CLOCK TREE
+
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TBS_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING AND FILL
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINAL
+
+export PRE_FINAL_REPORT_TCL = $(TBS_FLOW)/pre_final_report.tcl
