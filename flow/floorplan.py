@@ -29,10 +29,6 @@ def snap_up(value, step):
     return round(math.ceil(value / step - 1e-6) * step, 3)
 
 
-def snap_down(value, step):
-    return round(math.floor(value / step + 1e-6) * step, 3)
-
-
 def sram_size(lef_path):
     text = pathlib.Path(lef_path).read_text()
     macro = re.search(rf"MACRO {SRAM_MASTER}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
@@ -50,7 +46,7 @@ class Outline:
         self.margin_x = snap_up(settings["margin"], SITE_WIDTH)
         self.margin_y = snap_up(settings["margin"], ROW_HEIGHT)
 
-        # core corners, counter-clockwise from the south-west
+        # core edges
         self.core_left = self.margin_x
         self.core_bottom = self.margin_y
         self.core_right = round(self.width - self.margin_x, 3)
