@@ -121,11 +121,13 @@ Edge  Stage                                                     Registers
 3-6   interpolation, 2 quotient bits a stage                    ``s3_``-``s6_``
 7     peak time, burst state, sums, AB and AC                   ``s7_``
 8     ratio operands: 2 AB - AC, magnitude, sign, saturation    ``s8_``
-9-15  ratio divider, 2 quotient bits a stage                    ``s9_``-``s15_``
-16    position word into the report lane                        lane
+9-16  ratio divider, 2 quotient bits a stage                    ``s9_``-``s16_``
+17    position word into the report lane                        lane
 ===== ========================================================= ============
 
-The latency is 16 cycles, 8 below the target. The filter stage cannot be split,
+The latency is 17 cycles, 7 below the target. The last quotient digit is
+registered before the word is formed, because a divider step and the report
+mux together do not fit one cycle. The filter stage cannot be split,
 because the transposed loop closes one product and one add per cycle, and its
 depth (one 6 x 8 product and an 18-bit add, about 4 to 4.6 ns at the slow
 corner) sets the cut. Every other stage is cut to about the same depth, which is

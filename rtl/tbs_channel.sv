@@ -73,17 +73,14 @@ module tbs_channel #(
   end
 
   // SAMPLE COUNTER
-  // The counter adds the registered valid bit, so the valid pin never enters
-  // its carry chain. The index of the sample at the pins is the sum.
-  logic [23:0] sample_total;          // valid samples before the s0 sample
-
-  assign sample_count = sample_total + 24'(s0_valid);
-
+  // The valid pin only selects the incremented count, so it never enters the
+  // carry chain. The count is the index of the next valid sample at the pins,
+  // which is one above the index of a valid s0 sample.
   always_ff @(posedge clk_servo or negedge rst_servo_n) begin
     if (!rst_servo_n) begin
-      sample_total <= '0;
-    end else begin
-      sample_total <= sample_count;
+      sample_count <= '0;
+    end else if (valid_in) begin
+      sample_count <= sample_count + 24'd1;
     end
   end
 
@@ -154,7 +151,7 @@ module tbs_channel #(
     .scan_enable     (scan_enable),
     .sample          (s0_sample),
     .taken           (s0_valid & active_enable),
-    .sample_index    (sample_total),
+    .sample_index    (sample_count),
     .coeff_load      (land),
     .coeff_next      (shadow_coeff),
     .y_valid         (s1_y_valid),
@@ -225,10 +222,10 @@ module tbs_channel #(
   );
 
   // RATIO DIVIDER
-  logic        s15_position_valid;
+  logic        s16_position_valid;
   logic [15:0] position;
   logic        position_saturated;
-  logic        s15_speed_valid;
+  logic        s16_speed_valid;
   logic [15:0] speed;
   logic        speed_saturated;
 
@@ -239,10 +236,10 @@ module tbs_channel #(
     .frame_ac           (s7_frame_ac),
     .frame_difference   (s7_frame_difference),
     .speed_constant     (active_k),
-    .position_valid     (s15_position_valid),
+    .position_valid     (s16_position_valid),
     .position           (position),
     .position_saturated (position_saturated),
-    .speed_valid        (s15_speed_valid),
+    .speed_valid        (s16_speed_valid),
     .speed              (speed),
     .speed_saturated    (speed_saturated)
   );
@@ -288,10 +285,10 @@ module tbs_channel #(
     .clk                (clk_servo),
     .rst_n              (rst_servo_n),
     .time_counter       (time_counter),
-    .position_valid     (s15_position_valid),
+    .position_valid     (s16_position_valid),
     .position           (position),
     .position_saturated (position_saturated),
-    .speed_valid        (s15_speed_valid),
+    .speed_valid        (s16_speed_valid),
     .speed              (speed),
     .speed_saturated    (speed_saturated),
     .lpos_valid         (lpos_valid),

@@ -16,6 +16,7 @@ module tbs_commit_timer (
   logic        armed;                 // waiting for the landing sample
   logic        fresh;                 // first cycle after the request
   logic        late;
+  logic        due;                   // armed, and a valid sample now lands
   logic [3:0]  settle_count;          // edges still pending after the landing edge
 
   // WRAP COMPARISON
@@ -26,14 +27,36 @@ module tbs_commit_timer (
   logic [23:0] distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        passed;
-  logic        reached;
 
   assign distance = target_index - sample_index;
   assign passed = distance[23];
-  assign reached = target_index == sample_index;
 
   // LANDING
-  assign land = armed & sample_valid & (reached | late | fresh & passed);
+  // The landing test is registered a cycle ahead for both outcomes of the
+  // coming valid bit, so only one gate lies between the valid pin and the
+  // coefficient load.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] request_distance;
+  logic [23:0] request_distance_taken;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        accept;
+  logic        late_next;
+  logic        request_due;
+  logic        request_due_taken;
+  logic        armed_due;
+  logic        armed_due_taken;
+
+  assign accept = commit_request & ~pending;
+  assign late_next = fresh ? passed : late;
+
+  assign request_distance = commit_index - sample_index;
+  assign request_distance_taken = commit_index + ~sample_index;
+  assign request_due = request_distance[23] | (request_distance == 24'd0);
+  assign request_due_taken = request_distance_taken[23] | (request_distance_taken == 24'd0);
+  assign armed_due = late_next | (distance == 24'd0);
+  assign armed_due_taken = late_next | (distance == 24'd1);
+
+  assign land = sample_valid & due;
 
   assign pending = armed | (settle_count != 4'd0);
 
@@ -43,6 +66,7 @@ module tbs_commit_timer (
       armed <= 1'b0;
       fresh <= 1'b0;
       late <= 1'b0;
+      due <= 1'b0;
       late_event <= 1'b0;
       settle_count <= 4'd0;
     end else begin
@@ -53,7 +77,15 @@ module tbs_commit_timer (
         late <= passed;
       end
 
-      if (commit_request && !pending) begin
+      if (accept) begin
+        due <= sample_valid ? request_due_taken : request_due;
+      end else if (armed && !land) begin
+        due <= sample_valid ? armed_due_taken : armed_due;
+      end else begin
+        due <= 1'b0;
+      end
+
+      if (accept) begin
         target_index <= commit_index;
         armed <= 1'b1;
         fresh <= 1'b1;

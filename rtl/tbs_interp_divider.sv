@@ -4,7 +4,7 @@ module tbs_interp_divider (
   input  logic        rst_n,
   input  logic [17:0] dividend,        // s2, below the divisor
   input  logic [18:0] divisor,         // s2
-  input  logic [20:0] triple,          // s2, three divisors
+  input  logic [21:0] trial_three,     // s2, 4 dividend - 3 divisor
   output logic        quotient_high,   // s3, quotient bit 7
   output logic [5:0]  quotient_early,  // s5, quotient bits 7 to 2
   output logic [7:0]  quotient         // s6, floor(256 dividend / divisor)
@@ -17,19 +17,18 @@ module tbs_interp_divider (
     logic [1:0]  bits;
   } step_t;
 
+  // The three-divisor trial is passed in, because the first step takes it
+  // ready-made from s2.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic step_t divide_pair(logic [18:0] remainder, logic [18:0] divisor_value,
-                                        logic [20:0] triple_value);
+                                        logic [21:0] minus_three);
     logic [20:0] widened;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [21:0] minus_one;
     logic [21:0] minus_two;
-    logic [21:0] minus_three;
-    /* verilator lint_on UNUSEDSIGNAL */
     step_t       result;
     widened = {remainder, 2'b00};
     minus_one = {1'b0, widened} - {3'b000, divisor_value};
     minus_two = {1'b0, widened} - {2'b00, divisor_value, 1'b0};
-    minus_three = {1'b0, widened} - {1'b0, triple_value};
     result.bits = 2'd0;
     result.remainder = widened[18:0];
     if (!minus_three[21]) begin
@@ -44,6 +43,7 @@ module tbs_interp_divider (
     end
     return result;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // STAGES
   step_t       s3_next;
@@ -66,10 +66,10 @@ module tbs_interp_divider (
   logic [5:0]  s5_quotient;
   logic [7:0]  s6_quotient;
 
-  assign s3_next = divide_pair({1'b0, dividend}, divisor, triple);
-  assign s4_next = divide_pair(s3_remainder, s3_divisor, s3_triple);
-  assign s5_next = divide_pair(s4_remainder, s4_divisor, s4_triple);
-  assign s6_next = divide_pair(s5_remainder, s5_divisor, s5_triple);
+  assign s3_next = divide_pair({1'b0, dividend}, divisor, trial_three);
+  assign s4_next = divide_pair(s3_remainder, s3_divisor, {1'b0, s3_remainder, 2'b00} - {1'b0, s3_triple});
+  assign s5_next = divide_pair(s4_remainder, s4_divisor, {1'b0, s4_remainder, 2'b00} - {1'b0, s4_triple});
+  assign s6_next = divide_pair(s5_remainder, s5_divisor, {1'b0, s5_remainder, 2'b00} - {1'b0, s5_triple});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +89,7 @@ module tbs_interp_divider (
     end else begin
       s3_remainder <= s3_next.remainder;
       s3_divisor <= divisor;
-      s3_triple <= triple;
+      s3_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
       s3_quotient <= s3_next.bits;
       s4_remainder <= s4_next.remainder;
       s4_divisor <= s3_divisor;

@@ -7,14 +7,14 @@ module tbs_matched_filter #(
   input  logic               scan_enable,
   input  logic signed [7:0]  sample,            // s0 sample
   input  logic               taken,             // s0 sample is valid and the channel enabled
-  input  logic [23:0]        sample_index,      // index of the s0 sample
+  input  logic [23:0]        sample_index,      // index of the s0 sample plus one
   input  logic               coeff_load,        // the landing sample is loaded at this edge
   input  logic [TAPS*6-1:0]  coeff_next,
   output logic               y_valid,           // a new output at this edge
   output logic signed [17:0] y_newest,          // y[n+1]
   output logic signed [17:0] y_last,            // y[n]
   output logic signed [17:0] y_before,          // y[n-1]
-  output logic [23:0]        index_last         // index of the y[n] sample
+  output logic [23:0]        index_last         // index of the y[n] sample plus one
 );
 
   // Tail partial sums hold fewer products, so they are kept narrower. One
@@ -23,14 +23,25 @@ module tbs_matched_filter #(
     return $clog2(4096 * products + 1) + 1;
   endfunction
 
-  // CLOCK GATE
+  // CLOCK GATES
+  // The partial sums and the coefficients load on their own gated clocks,
+  // so no enable mux sits in front of them and the enables each drive one
+  // gate cell instead of a buffer tree.
   logic filter_clk;
+  logic coeff_clk;
 
   tbs_clock_gate u_gate (
     .clk         (clk),
-    .enable      (taken | coeff_load),
+    .enable      (taken),
     .scan_enable (scan_enable),
     .gclk        (filter_clk)
+  );
+
+  tbs_clock_gate u_gate_coeff (
+    .clk         (clk),
+    .enable      (coeff_load),
+    .scan_enable (scan_enable),
+    .gclk        (coeff_clk)
   );
 
   // TAPS
@@ -51,17 +62,19 @@ module tbs_matched_filter #(
     assign product = coeff * sample;
     assign sum = s1_sum_chain[tap+1] + 18'(product);
 
-    always_ff @(posedge filter_clk or negedge rst_n) begin
+    always_ff @(posedge coeff_clk or negedge rst_n) begin
       if (!rst_n) begin
         coeff <= '0;
+      end else begin
+        coeff <= coeff_next[tap*6 +: 6];
+      end
+    end
+
+    always_ff @(posedge filter_clk or negedge rst_n) begin
+      if (!rst_n) begin
         s1_partial <= '0;
       end else begin
-        if (coeff_load) begin
-          coeff <= coeff_next[tap*6 +: 6];
-        end
-        if (taken) begin
-          s1_partial <= WIDTH'(sum);
-        end
+        s1_partial <= WIDTH'(sum);
       end
     end
 
@@ -80,7 +93,7 @@ module tbs_matched_filter #(
       s1_before <= '0;
       s1_index <= '0;
       s1_index_last <= '0;
-    end else if (taken) begin
+    end else begin
       s1_last <= s1_sum_chain[0];
       s1_before <= s1_last;
       s1_index <= sample_index;

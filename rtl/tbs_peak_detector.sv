@@ -6,7 +6,7 @@ module tbs_peak_detector (
   input  logic signed [17:0] y_newest,
   input  logic signed [17:0] y_last,
   input  logic signed [17:0] y_before,
-  input  logic [23:0]        index_last,       // sample index of y_last
+  input  logic [23:0]        index_last,       // sample index of y_last plus one
   input  logic [15:0]        threshold,        // in force at the confirming sample
   output logic               peak_found,       // s2
   output logic [23:0]        early_stamp,      // s5
@@ -34,30 +34,22 @@ module tbs_peak_detector (
   assign is_peak = y_valid && above && (y_last >= y_before) && (y_last > y_newest);
   assign rise = 18'(y_last - y_before);
 
-  // SPAN AND TRIPLE
-  // Both sums are reduced in carry-save rows ahead of one adder each, to keep
-  // s2 short. Each is the inverse of its negation, so ~(2y) and ~(4y) supply
-  // the minus signs without extra carry-ins: a + b = ~(yb + yn + ~2yl) and
-  // 3 (a + b) = ~(3yb + 3yn + ~4yl + ~2yl + 1).
+  // SPAN AND FIRST TRIAL
+  // The first divider step needs 4a - 3 (a + b) = 3yn - 2yl - yb, which is
+  // formed here straight from the filter outputs, and the interpolation's
+  // first stage forms 3 (a + b) beside its step. The span is the inverse of
+  // its negation, so ~(2yl) supplies the minus sign without an extra
+  // carry-in: a + b = ~(yb + yn + ~2yl).
   logic [21:0] last_wide;
   logic [21:0] before_wide;
   logic [21:0] newest_wide;
   logic [21:0] span_sum;
   logic [21:0] span_carry;
-  logic [21:0] before_sum;
-  logic [21:0] before_carry;
-  logic [21:0] newest_sum;
-  logic [21:0] newest_carry;
-  logic [21:0] merged_sum;
-  logic [21:0] merged_carry;
-  logic [21:0] triple_sum;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] triple_carry;
   logic [21:0] span_full;
-  logic [21:0] triple_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [18:0] span;                    // a + b
-  logic [20:0] span_triple;             // 3 (a + b)
+  logic [21:0] trial_three;             // 4a - 3 (a + b)
 
   assign last_wide = 22'(y_last);
   assign before_wide = 22'(y_before);
@@ -67,19 +59,14 @@ module tbs_peak_detector (
   assign span_full = ~(span_sum + span_carry);
   assign span = span_full[18:0];
 
-  assign {before_sum, before_carry} = carry_save(before_wide << 1, before_wide, newest_wide << 1);
-  assign {newest_sum, newest_carry} = carry_save(newest_wide, ~(last_wide << 2), ~(last_wide << 1));
-  assign {merged_sum, merged_carry} = carry_save(before_sum, before_carry, newest_sum);
-  assign {triple_sum, triple_carry} = carry_save(merged_sum, merged_carry, newest_carry);
-  assign triple_full = ~(triple_sum + {triple_carry[21:1], 1'b1});
-  assign span_triple = triple_full[20:0];
+  assign trial_three = newest_wide + (newest_wide << 1) - (last_wide << 1) - before_wide;
 
   // S2
   // A peak has 0 <= a < 2^18 and 0 < a + b < 2^19.
   logic        s2_peak;
   logic [17:0] s2_rise;
   logic [18:0] s2_span;
-  logic [20:0] s2_span_triple;
+  logic [21:0] s2_trial_three;
   logic [23:0] s2_index;
   logic [10:0] s2_amplitude;
 
@@ -88,14 +75,14 @@ module tbs_peak_detector (
       s2_peak <= 1'b0;
       s2_rise <= '0;
       s2_span <= '0;
-      s2_span_triple <= '0;
+      s2_trial_three <= '0;
       s2_index <= '0;
       s2_amplitude <= '0;
     end else begin
       s2_peak <= is_peak;
       s2_rise <= rise;
       s2_span <= span;
-      s2_span_triple <= span_triple;
+      s2_trial_three <= trial_three;
       s2_index <= index_last;
       s2_amplitude <= y_last[16:6];
     end
@@ -111,7 +98,7 @@ module tbs_peak_detector (
     .rst_n         (rst_n),
     .dividend      (s2_rise),
     .divisor       (s2_span),
-    .triple        (s2_span_triple),
+    .trial_three   (s2_trial_three),
     .quotient_high  (s3_quotient_high),
     .quotient_early (s5_quotient_early),
     .quotient      (s6_fraction_quotient)
@@ -119,7 +106,8 @@ module tbs_peak_detector (
 
   // STAMP
   // T = 256 i + r - 128, so the stamp is i - 1 + r[7] and the fraction is
-  // r with bit 7 inverted. r[7] is known at s3.
+  // r with bit 7 inverted. r[7] is known at s3. The index arrives one high
+  // from the sample counter, so two is taken off.
   logic        s3_peak;
   logic [23:0] s3_index;
   logic [10:0] s3_amplitude;
@@ -152,7 +140,7 @@ module tbs_peak_detector (
       s3_index <= s2_index;
       s3_amplitude <= s2_amplitude;
       s4_peak <= s3_peak;
-      s4_stamp <= s3_index - 24'd1 + 24'(s3_quotient_high);
+      s4_stamp <= s3_index - 24'd2 + 24'(s3_quotient_high);
       s4_amplitude <= s3_amplitude;
       s5_peak <= s4_peak;
       s5_stamp <= s4_stamp;

@@ -6,10 +6,10 @@ module tbs_ratio_divider (
   input  logic [31:0] frame_ac,            // AC, below 2^30
   input  logic [31:0] frame_difference,    // D = 2 AB - AC, |D| below AC
   input  logic [31:0] speed_constant,      // K in force for the frame, read one edge after s8
-  output logic        position_valid,      // edge 15
+  output logic        position_valid,      // edge 16
   output logic [15:0] position,
   output logic        position_saturated,
-  output logic        speed_valid,         // edge 25
+  output logic        speed_valid,         // edge 26
   output logic [15:0] speed,
   output logic        speed_saturated
 );
@@ -56,9 +56,9 @@ module tbs_ratio_divider (
   // SEQUENCE
   // Edge numbers count from the edge that loads the confirming sample of
   // stripe C3 into the input register. Frames are at least 36 edges apart,
-  // so one division pair is in flight at a time. P steps at edges 9 to 15
-  // and S at edges 19 to 25. The eighth step of each is the same step logic
-  // in the following cycle, read straight into the lane.
+  // so one division pair is in flight at a time. P steps at edges 9 to 16
+  // and S at edges 19 to 26, and each quotient is read from s9_state in the
+  // cycle after its last step.
   logic [4:0] edge_number;
   logic       first_step;             // the step reads s8_state
   logic       next_step;              // the step reads s9_state
@@ -162,8 +162,8 @@ module tbs_ratio_divider (
   divide_t step_input;
   divide_t step_next;
   divide_t s9_state;
-  logic    s15_position_valid;
-  logic    s15_speed_valid;
+  logic    s16_position_valid;
+  logic    s16_speed_valid;
 
   assign step_input = ({47{first_step}} & s8_state) | ({47{next_step}} & s9_state);
   assign step_next = divide_pair(step_input, s8_divisor, s8_triple);
@@ -171,20 +171,19 @@ module tbs_ratio_divider (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s9_state <= '0;
-      s15_position_valid <= 1'b0;
-      s15_speed_valid <= 1'b0;
+      s16_position_valid <= 1'b0;
+      s16_speed_valid <= 1'b0;
     end else begin
       s9_state <= step_next;
-      s15_position_valid <= edge_number == 5'd14;
-      s15_speed_valid <= edge_number == 5'd24;
+      s16_position_valid <= edge_number == 5'd15;
+      s16_speed_valid <= edge_number == 5'd25;
     end
   end
 
   // RESULTS
-  // The last two quotient bits go straight into the report word.
   logic [15:0] quotient;
 
-  assign quotient = step_next.bits;
+  assign quotient = s9_state.bits;
 
   always_comb begin
     if (s8_zero) begin
@@ -196,9 +195,9 @@ module tbs_ratio_divider (
     end
   end
 
-  assign position_valid = s15_position_valid;
+  assign position_valid = s16_position_valid;
   assign position_saturated = ~s8_zero & quotient[15];
-  assign speed_valid = s15_speed_valid;
+  assign speed_valid = s16_speed_valid;
   assign speed = speed_overflow ? 16'hFFFF : quotient;
   assign speed_saturated = speed_overflow;
 
