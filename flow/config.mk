@@ -40,7 +40,10 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # SYNTHESIS
 
-export ABC_AREA = 1
+# ABC's area script turned the Kogge-Stone adders back into ripple chains (a
+# 32-bit carry of 30 gate levels in the framer, run 008), so the speed script
+# maps the design.
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 7140
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0

@@ -2,9 +2,9 @@ include = "signoff/tbs.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/tbs_top/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/tbs_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tbs_top/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/tbs/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/tbs/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tbs/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
