@@ -95,7 +95,7 @@ First reading
        and left the filter stage 1.15 ns easier than a divider step.
      - high
      - The filter stage's depth sets the cut, and both dividers take 2 bits a
-       stage. Latency 16.
+       stage. Latency 17.
      - placed timing per stage; stage-balance script on the routed database
    * - B2
      - The outline was sized before scan, the clock tree and repair, so the

@@ -49,11 +49,13 @@ Each of the four channels has its own copy of every unit below.
   the 24-bit sample counter. Its outputs reach every filter tap, so it is cloned
   from placed timing until no copy drives more than 20 loads.
 * **Matched filter.** Transposed form with ``TAPS`` taps, 6-bit signed
-  coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). A
-  partial-sum register advances once per taken sample behind a clock gate, which
-  a taken sample or a coefficient load enables.
-* **Peak detector and interpolation.** The peak test, a, b and a + b in one
-  stage, then r = floor(256 a / (a + b)) in four stages of two quotient bits.
+  coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). The
+  partial sums advance once per taken sample behind a clock gate that a taken
+  sample enables, and the coefficient registers sit behind a second gate that a
+  coefficient load enables, so neither group has an enable multiplexer.
+* **Peak detector and interpolation.** The peak test, a, b and the first
+  division trial in one stage, then r = floor(256 a / (a + b)) in four stages of
+  two quotient bits.
 * **Burst framer.** Groups peaks into bursts by the gap setting, classifies them
   A, B, C and D by their stripe counts (5, 5, 4, 4), keeps the sums of the stripe
   times and the pulse-shift metrics, and completes a frame at the fourth C
@@ -62,7 +64,8 @@ Each of the four channels has its own copy of every unit below.
 * **Ratio divider.** One radix-4 non-restoring divider computes the position P,
   then the speed S from the same frame, 16 quotient bits each at two bits a
   cycle. The operand stage folds the rounding into the dividend and decides sign
-  and saturation, so no stage follows the divider.
+  and saturation, so the last digit goes straight from the divider's register
+  into the report lane without a correction stage.
 * **LPOS detector.** A four-state Viterbi decoder with register exchange, run
   once per frame on the two clipped pulse-shift metrics, and a 36-bit window
   that reports the word at its sync pattern.
@@ -117,11 +120,11 @@ Edge  Stage                                                     Registers
 ===== ========================================================= ============
 0     input register                                            ``s0_``
 1     filter products and partial-sum add                       ``s1_``
-2     peak test, a, b, a + b                                    ``s2_``
+2     peak test, a, b, first division trial                     ``s2_``
 3-6   interpolation, 2 quotient bits a stage                    ``s3_``-``s6_``
 7     peak time, burst state, sums, AB and AC                   ``s7_``
 8     ratio operands: 2 AB - AC, magnitude, sign, saturation    ``s8_``
-9-16  ratio divider, 2 quotient bits a stage                    ``s9_``-``s16_``
+9-16  ratio divider, one radix-4 step used 8 times             ``s9_``, ``s16_``
 17    position word into the report lane                        lane
 ===== ========================================================= ============
 

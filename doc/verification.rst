@@ -297,18 +297,18 @@ simulation).
 Run              Servo    Latency (min/max cycles)  Other figures
                  edges
 ================ ======== ========================= ================================
-``workload``     26,001   16 / 16                   samples_per_cycle 4.0000
+``workload``     26,001   17 / 17                   samples_per_cycle 4.0000
 ``registers``    20,101   no position report
-``commits``      21,601   16 / 16
-``commit_gap``   19,601   16 / 16
-``arithmetic``   191,851  16 / 16
-``frame_errors`` 82,637   16 / 16
-``history``      22,601   16 / 16
-``overflow``     21,601   16 / 16
-``reset_servo``  18,101   16 / 16
-``reset_fabric`` 15,601   16 / 16
-``disabled``     16,601   16 / 16
-``lpos``         55,601   16 / 16
+``commits``      21,601   17 / 17
+``commit_gap``   19,601   17 / 17
+``arithmetic``   191,851  17 / 17
+``frame_errors`` 82,637   17 / 17
+``history``      22,601   17 / 17
+``overflow``     21,601   17 / 17
+``reset_servo``  18,101   17 / 17
+``reset_fabric`` 15,601   17 / 17
+``disabled``     16,601   17 / 17
+``lpos``         55,601   17 / 17
 ================ ======== ========================= ================================
 
 Bench self-test
@@ -327,7 +327,7 @@ the last response line removed                     response after the last expec
 a live register range that excludes the value      mismatch on response 0
 a mandatory report added at the end                report never arrived
 an optional report with a foreign word             passes (the line is skipped)
-one position trigger moved by one edge             latency_max_cycles 17
+one position trigger moved by one edge             latency_max_cycles one higher
 meta entry 11 doubled in the workload              samples_per_cycle 2.0000
 ``servo.hex`` one line short                       refused before the run starts
 a bad hex digit, op 07, a missing file             refused before the run starts
