@@ -115,18 +115,18 @@ peak's sample, because its filter output confirms the peak. All stages after
 the completing sample advance every cycle, so the count does not depend on
 traffic.
 
-===== ========================================================= ============
+===== ========================================================= =====================
 Edge  Stage                                                     Registers
-===== ========================================================= ============
+===== ========================================================= =====================
 0     input register                                            ``s0_``
 1     filter products and partial-sum add                       ``s1_``
 2     peak test, a, b, first division trial                     ``s2_``
-3-6   interpolation, 2 quotient bits a stage                    ``s3_``-``s6_``
+3-6   interpolation, 2 quotient bits a stage                    ``s3_`` to ``s6_``
 7     peak time, burst state, sums, AB and AC                   ``s7_``
 8     ratio operands: 2 AB - AC, magnitude, sign, saturation    ``s8_``
-9-16  ratio divider, one radix-4 step used 8 times             ``s9_``, ``s16_``
+9-16  ratio divider, one radix-4 step used 8 times              ``s9_``, ``s16_``
 17    position word into the report lane                        lane
-===== ========================================================= ============
+===== ========================================================= =====================
 
 The latency is 17 cycles, 7 below the target. The last quotient digit is
 registered before the word is formed, because a divider step and the report
