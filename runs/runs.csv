@@ -3,3 +3,5 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 004b,431d297 TAPS=12,detailed placement,-7.410,-9290.56,-0.273,9360,,1660321,116230
 007a,14845d3 TAPS=9,detailed placement,-5.941,-4372.09,-0.285,,,1288170,84897
 007b,94f2930 TAPS=9,detailed placement,-6.662,-4607.84,-0.300,,,1293079,85349
+008a,b5b3f0d TAPS=9 ABC area script,detailed placement,-5.850,-4179.55,-0.263,,,1290214,85031
+008b,b5b3f0d TAPS=9 ABC speed script,detailed placement,-5.705,-3733.73,-0.284,,,1365955,82667
