@@ -115,12 +115,24 @@ module tbs_crossing_ctrl (
   end
 
   // FABRIC RESET COPY
+  logic fabric_reset_synced;
+
   tbs_sync2 u_sync_fabric_reset (
     .clk      (clk_servo),
     .rst_n    (rst_servo_n),
     .clear    (1'b0),
     .data_in  (~rst_fabric_n),
-    .data_out (fabric_reset_seen)
+    .data_out (fabric_reset_synced)
   );
+
+  // The copy is registered once more so that the synchronizer's last stage
+  // keeps a single load and placement may clone the register that fans out.
+  always_ff @(posedge clk_servo or negedge rst_servo_n) begin
+    if (!rst_servo_n) begin
+      fabric_reset_seen <= 1'b0;
+    end else begin
+      fabric_reset_seen <= fabric_reset_synced;
+    end
+  end
 
 endmodule
