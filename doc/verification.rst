@@ -432,3 +432,31 @@ a failure. These local builds use the kit's SRAM model (with ``FUNCTIONAL``
 defined) and the behavioural clock gate in ``tb/sg13g2_slgcp_1.v``. The sign-off
 tool supplies its own cell models, and ``signoff run signoff/tbs.toml --only
 design,bench`` is the reference result.
+
+Checks outside the bench
+------------------------
+
+Three checks of our own cover what the bench cannot see. Each was shown to
+fail on a planted fault, and the faults are kept as the sign-off's
+``[[fault]]`` entries, so every full sign-off run repeats them.
+
+* ``tests/formal/run.sh`` (``make formal``) checks the commit timer with
+  SymbiYosys against a reference of the landing rule: from any start index and
+  any commit index, a commit lands exactly at its sample, or at the next valid
+  sample when its index has passed, across the 24-bit wrap. It is a bounded
+  check of 40 cycles, with cover traces that reach a late commit and a commit
+  that lands after the wrap. An unwrapped comparison
+  (``tests/faults/unwrapped_commit_compare.patch``) fails it at step 2.
+* ``tests/fourstate/run.sh`` (``make four-state``) runs the RTL in Icarus with
+  four-state values and the kit's cell and SRAM models, releases both resets
+  and fails if ``fab_in_ready``, ``fab_out_valid`` or ``scan_out`` is unknown
+  in any fabric cycle afterwards, or if a register read of ``ID`` offered in
+  the first cycles does not return ``54425331``. A response lane whose read
+  side is never cleared (``tests/faults/uncleared_response_lane.patch``) fails
+  it.
+* ``scripts/checks/`` hold the placed design to the floorplan and scan targets
+  (``floorplan.py``), count every register's loads through buffers and
+  inverters (``fanout.py``, at most 20), and shift a pattern through all eight
+  chains of the scan-inserted netlist (``scan_shift.sh``).
+  ``tests/checks/fail_once.sh`` plants one fault per check in a copy of the
+  placed database and shows each fail.
