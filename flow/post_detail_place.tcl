@@ -3,3 +3,17 @@
 # Clones, scan links, port buffers and repair buffers arrive after the grid,
 # with their supply pins on no net until they are connected here.
 global_connect
+
+# TIMING REPAIR
+
+# The placed design is repaired for setup once, in the functional mode with the
+# test pins held, so that the placed timing reflects sized drivers rather than
+# the fanout trees of minimum buffers that repair_design leaves. The next stage
+# reads the flow's own SDC afresh, with the test pins free again.
+set ::env(TBS_SCAN_FREE) 0
+source $::env(TBS_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 0 -max_passes 10
+detailed_placement
+global_connect
+estimate_parasitics -placement
