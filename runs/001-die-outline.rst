@@ -4,8 +4,10 @@
 The plan allows the die to be drawn as an L polygon if every flow step accepts
 one, and otherwise as a rectangle with the notch blocked on every layer. We ran
 an L-shaped die through every stage of the installed OpenROAD-flow-scripts,
-from floorplan to GDS and the abstract LEF, before the RTL was ready. The die is
-drawn as the L polygon.
+from floorplan to GDS and the abstract LEF, before the RTL was ready. That probe
+of the tools used the flow's own example design in a scratch folder, and
+nothing of it is kept here. Runs 004 on have drawn this design's die as the L
+polygon.
 
 What the tools did
 ------------------
