@@ -6,3 +6,4 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 008a,b5b3f0d TAPS=9 ABC area script,detailed placement,-5.850,-4179.55,-0.263,,,1290214,85031
 008b,b5b3f0d TAPS=9 ABC speed script,detailed placement,-5.705,-3733.73,-0.284,,,1365955,82667
 009,8981cf0 TAPS=9 RTL timing fixes,detailed placement,-4.573,-2310.68,-0.267,,,1348039,80614
+010,67e3604 TAPS=9 setup repair after placement (CI run),detailed placement,-2.841,-759.64,-0.266,,,1353824,81133

@@ -12,15 +12,15 @@ quarter is left to the servo ADC.
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed design of run 004 (placement with scan chains and
-register clones, before the clock tree).
+The picture is the placed design of run 010 (placement with scan chains,
+register clones and one setup repair, before the clock tree).
 
 ## Status
 
 The design is **not signed off**. The RTL, model, testbench, constraints and
 the flow through placement are in; the clock trees, routing, GDS and the
 sign-off run in both modes are the next pass. Figures below come from commit
-`FIGURES_COMMIT` unless the run named says otherwise.
+`67e3604` (run 010, a full `make test` from a fresh clone) unless the run named says otherwise.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -28,13 +28,14 @@ sign-off run in both modes are the next pass. Figures below come from commit
 | Latency, completing sample to lane register | at most 24 cycles | 17 (every run, no spread) | bench, all runs | met |
 | Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | sign-off `mutants` | met |
-| Line / branch coverage | 90% | 99.6% / 99.1% | sign-off `coverage` | met |
-| Setup at slow corner, clk_servo (placed) | WNS at least -0.36 ns at this stage | PLACED_SERVO_WNS | run 004 | open |
-| Setup at slow corner, clk_fabric (placed) | WNS at least -0.5 ns at this stage | PLACED_FABRIC_WNS | run 004 | PLACED_FABRIC_STATE |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread PLACED_SPREAD | run 004 | open |
-| Register fanout after placement | at most 20 loads | PLACED_FANOUT | run 004 | PLACED_FANOUT_STATE |
-| Utilization on the L core area | 54% (routed) | PLACED_UTIL at placement | run 004 | open |
-| Scan chains | 8 within 10% | 8 chains, PLACED_CHAINS | run 004 | met |
+| Line / branch coverage | 90% | 99.6% / 98.9% | sign-off `coverage` | met |
+| Setup at slow corner, clk_servo (placed) | WNS at least -0.36 ns at this stage | -2.84 ns (TNS -760 ns) | run 010 | open |
+| Setup at slow corner, clk_fabric (placed) | WNS at least -0.5 ns at this stage | +0.96 ns | run 010 | met at placement |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 3.33 ns (s9 -2.84, s7 +0.49) | run 010 | open |
+| Register fanout after placement | at most 20 loads | 20 | run 010 | met |
+| Utilization on the L core area | 54% (routed) | 53.6% at placement | run 010 | open |
+| Scan chains | 8 within 10% | 8 of 1,256 to 1,257 flops, 4 lockup latches; shift simulation clean | runs 010, 009 | met at placement |
+| Hold at fast corner | met | -0.27 ns before the clock tree | run 010 | open |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
