@@ -76,7 +76,9 @@ in the inbound FIFO or in any of the five outbound lanes is then discarded.
 fabric domain is in reset, from the third ``clk_fabric`` edge after the servo
 domain enters reset, while the crossings restart, and while the inbound FIFO is
 full. It rises at most 16 ``clk_fabric`` cycles after the later of the two
-release edges. A word offered in the first cycle after a reset ends therefore
+release edges. After each accepted word ``fab_in_ready`` is low for one cycle,
+so the inbound link takes at most one word every two ``clk_fabric`` cycles. A
+word offered in the first cycle after a reset ends therefore
 waits for ``fab_in_ready`` and is then handled normally, and a register read
 sent that way returns the register's reset value. No transfer is ever accepted
 while the logic behind the port is in reset.
@@ -383,7 +385,8 @@ each in a holding register of their own kind. A word whose holding register is
 still full is dropped and counted. Position words never wait, so the latency of
 the position word is exactly 17 cycles whatever the traffic. When the lane is
 full, the word is dropped, the drop counter counts it and the sticky overflow
-flag is set.
+flag is set. Every dropped report, for a full lane, a full holding register or
+a stopped crossing, counts and sets the flag alike.
 
 Registers
 ---------
