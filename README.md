@@ -39,7 +39,13 @@ sign-off run in both modes are the next pass. Figures below come from commit
 | Static IR drop | 3% a rail | not yet measured | | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
-Open items stand in `signoff/pending` with their figures.
+Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
+coverage, the floorplan and scan targets at placement, and the fanout target.
+Open: placed timing on `clk_servo` and stage balance (the next RTL round cuts
+the divider step, the ratio operands and the filter's product tree, run 010),
+then the clock trees, routing, GDS, the whole sign-off in both modes, the
+outline's final sizing and the hand-off views. Open items stand in
+`signoff/pending` with their figures.
 
 ## Layout of the repository
 
