@@ -74,6 +74,7 @@ timing: a carry-save remainder in the divider step, the operand stage's two
 carry-save sum with one carry-propagate add.
 
 Hold at the fast corner is -0.27 ns before the clock tree; hold repair comes
-after the tree. The scan shift simulation passed on run 009's database
-(8 chains, 0 wrong bits); it was not rerun here. Channel 2 still sits mostly in
-the upper arm.
+after the tree. The scan shift simulation (``scripts/checks/scan_shift.sh``)
+passed on this database and on run 009's: every chain shifts its stream with a
+latency of its length, 0 wrong bits. Channel 2 still sits mostly in the upper
+arm.

@@ -34,7 +34,7 @@ sign-off run in both modes are the next pass. Figures below come from commit
 | Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 3.33 ns (s9 -2.84, s7 +0.49) | run 010 | open |
 | Register fanout after placement | at most 20 loads | 20 | run 010 | met |
 | Utilization on the L core area | 54% (routed) | 53.6% at placement | run 010 | open |
-| Scan chains | 8 within 10% | 8 of 1,256 to 1,257 flops, 4 lockup latches; shift simulation clean | runs 010, 009 | met at placement |
+| Scan chains | 8 within 10% | 8 of 1,256 to 1,257 flops, 4 lockup latches; shift simulation clean | run 010 | met at placement |
 | Hold at fast corner | met | -0.27 ns before the clock tree | run 010 | open |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
