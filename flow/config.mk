@@ -82,7 +82,10 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING AND FILL
 
+export PRE_GLOBAL_ROUTE_TCL = $(TBS_FLOW)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TBS_FLOW)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(TBS_SRAM_DIR)/gds/$(TBS_SRAM).gds
 
 # FINAL
 

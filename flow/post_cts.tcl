@@ -6,7 +6,14 @@
 set ::clock_tree_built 1
 source $::env(TBS_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# TIMING REPAIR
+
+# Setup repair works on the worst path of each pass, as after placement, so
+# that its run time stays bounded while the RTL still misses the period.
+repair_timing -setup -repair_tns 0 -max_passes 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement

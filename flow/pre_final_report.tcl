@@ -9,3 +9,8 @@ proc ::odb::dbObstruction_destroy {obstruction} {
     ::odb::tbs_destroy_obstruction $obstruction
   }
 }
+
+# SUPPLY CONNECTIONS
+
+# Fill cells and antenna diodes arrive after the last global_connect.
+global_connect

@@ -22,26 +22,33 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.
 	fastroute.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) $(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/post_detail_place.tcl \
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/pre_detail_route.tcl
+FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns on a change of content, not of file times.
+# The stamps are brought up to date while make reads this file, because a
+# stamp rule that ran would count as remade and rebuild every later stage.
 # config.mk is arranged by stage, and each stamp takes its own sections of it:
 # everything ahead of FLOORPLAN for synthesis, and so on.
 define flow_stamp
-$(FLOW_STAMPS)/$(1).sha: FORCE
-	@mkdir -p $(FLOW_STAMPS)
-	@{ cat $(2); sed -n '$(3)' $(FLOW_ROOT)/flow/config.mk; } | sha1sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(shell mkdir -p $(FLOW_STAMPS) && { cat $(2); sed -n '$(3)' $(FLOW_ROOT)/flow/config.mk; } | sha1sum > $(FLOW_STAMPS)/$(1).sha.new && \
+	{ cmp -s $(FLOW_STAMPS)/$(1).sha.new $(FLOW_STAMPS)/$(1).sha && rm $(FLOW_STAMPS)/$(1).sha.new || mv $(FLOW_STAMPS)/$(1).sha.new $(FLOW_STAMPS)/$(1).sha; })
 endef
 FLOW_SYNTH_SETTINGS := 1,/^\# FLOORPLAN/p
 FLOW_FLOORPLAN_SETTINGS := /^\# FLOORPLAN/,/^\# PLACEMENT/p
 FLOW_PLACE_SETTINGS := /^\# PLACEMENT/,/^\# CLOCK TREE/p
-$(eval $(call flow_stamp,synth,$$(FLOW_SYNTH_INPUTS),$$(FLOW_SYNTH_SETTINGS)))
-$(eval $(call flow_stamp,floorplan,$$(FLOW_FLOORPLAN_INPUTS),$$(FLOW_FLOORPLAN_SETTINGS)))
-$(eval $(call flow_stamp,place,$$(FLOW_PLACE_INPUTS),$$(FLOW_PLACE_SETTINGS)))
+FLOW_CTS_SETTINGS := /^\# CLOCK TREE/,/^\# ROUTING AND FILL/p
+FLOW_ROUTE_SETTINGS := /^\# ROUTING AND FILL/,/^\# FINAL/p
+FLOW_FINAL_SETTINGS := /^\# FINAL/,$$p
+$(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_SETTINGS))
+$(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_FLOORPLAN_SETTINGS))
+$(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_SETTINGS))
+$(call flow_stamp,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS))
+$(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS))
+$(call flow_stamp,final,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_SETTINGS))
 
-.PHONY: FORCE
-FORCE:
 
 # SYNTHESIS
 
@@ -72,6 +79,37 @@ $(FLOW_REPORTS)/3_tbs_place.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/p
 
 .PHONY: place
 place: $(FLOW_REPORTS)/3_tbs_place.rpt
+
+# CLOCK TREE
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(FLOW_ORFS) do-cts
+
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ROUTING
+
+# Global routing is a stage of its own, so that congestion and timing can be
+# judged before the long detailed route starts.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
+	$(FLOW_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: grt route
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINAL DATABASE AND GDS
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
+
+.PHONY: final
+final: $(FLOW_RESULTS)/6_final.gds
 
 # CI CHECK
 
