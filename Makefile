@@ -8,7 +8,7 @@ include model/rules.mk
 include tb/rules.mk
 include flow/rules.mk
 
-.PHONY: help test formal four-state checks early signoff-ci signoff
+.PHONY: help test formal four-state checks early signoff-ci signoff handoff final-checks
 
 help:
 	@echo "make test        what CI runs: model tests, formal and four-state checks,"
@@ -16,7 +16,9 @@ help:
 	@echo "make cases       regenerate the bench vectors from the reference model"
 	@echo "make bench       run every bench case"
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
-	@echo "make signoff     the whole sign-off run"
+	@echo "make route       clock trees, global and detailed routing"
+	@echo "make handoff     GDS, LEF, Liberty (slow, fast), netlist, chains, SPEF, SDC"
+	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
 
 # OWN CHECKS
 
@@ -38,8 +40,45 @@ signoff-ci:
 early: place-check
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The command runs in full, and the own checks run on the final database
+# whatever its verdict, so that every miss is seen in one pass.
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_REPORT := $(FLOW_REPORTS)/6_final_tbs.rpt
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+final-checks: final
+	status=0; \
+	python3 scripts/checks/stage_balance.py $(FINAL_REPORT) || status=1; \
+	python3 scripts/checks/floorplan.py $(FINAL_ODB) --chains $(SCAN_CHAINS) --final || status=1; \
+	python3 scripts/checks/fanout.py $(FINAL_ODB) || status=1; \
+	scripts/checks/scan_shift.sh $(FINAL_ODB) $(SCAN_CHAINS) || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+
+# Each timing view is written in a session with only its corner loaded.
+HANDOFF := $(abspath build/handoff)
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/tbs_top.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tbs_top.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tbs_top.spef
+	cp $(SCAN_CHAINS) $(HANDOFF)/tbs_top_scan_chains.txt
+	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow
+	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast
+	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_layout
+	python3 flow/handoff_lef.py --def $(FLOW_RESULTS)/6_final.def \
+		--lef $(HANDOFF)/tbs_top_abstract.lef --out $(HANDOFF)/tbs_top.lef
+	rm $(HANDOFF)/tbs_top_abstract.lef
 
 # CI
 test: model-test formal four-state signoff-ci checks early

@@ -44,6 +44,10 @@ export LOAD_ADDITIONAL_FILES = 0
 # 32-bit carry of 30 gate levels in the framer, run 008), so the speed script
 # maps the design.
 export ABC_AREA = 0
+# Yosys's own generic ABC pass, which runs ahead of the flow's, flattened the
+# carry trees: the ratio divider's step mapped to 4.7 ns with it and 4.1 ns
+# without, at the slow corner with no wires.
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 7140
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0

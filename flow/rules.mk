@@ -74,11 +74,13 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
 	$(FLOW_ORFS) do-place
 
-$(FLOW_REPORTS)/3_tbs_place.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/place_report.tcl
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report_tbs
+# Each stage's own report: slack by clock and by pipeline stage, area and the
+# density of each arm, as FIGURE lines.
+$(FLOW_REPORTS)/%_tbs.rpt: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/stage_report.tcl
+	TBS_STAGE=$* $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$*_report_tbs
 
 .PHONY: place
-place: $(FLOW_REPORTS)/3_tbs_place.rpt
+place: $(FLOW_REPORTS)/3_place_tbs.rpt
 
 # CLOCK TREE
 
@@ -86,7 +88,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(FLOW_ORFS) do-cts
 
 .PHONY: cts
-cts: $(FLOW_RESULTS)/4_cts.odb
+cts: $(FLOW_REPORTS)/4_cts_tbs.rpt
 
 # ROUTING
 
@@ -99,17 +101,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: grt route
-grt: $(FLOW_RESULTS)/5_1_grt.odb
+grt: $(FLOW_REPORTS)/5_1_grt_tbs.rpt
 route: $(FLOW_RESULTS)/5_route.odb
 
 # FINAL DATABASE AND GDS
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds
 
 .PHONY: final
-final: $(FLOW_RESULTS)/6_final.gds
+final: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_tbs.rpt
 
 # CI CHECK
 
@@ -117,7 +121,7 @@ final: $(FLOW_RESULTS)/6_final.gds
 # illegal macro or an unconnected supply pin. Each SDC is checked in its own
 # session, since OpenSTA cannot drop constraints once read.
 .PHONY: place-check
-place-check: $(FLOW_REPORTS)/3_tbs_place.rpt
+place-check: $(FLOW_REPORTS)/3_place_tbs.rpt
 	TBS_CHECK_VIEW=flow $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_flow
 	TBS_CHECK_VIEW=func $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_func
 	TBS_CHECK_VIEW=shift $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_shift

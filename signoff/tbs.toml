@@ -23,6 +23,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
 
+[[allow]]
+what = "latch"
+names = ["tbs_lockup_*"]
+reason = "lockup latches on the scan links that pass from one clock tree to the other"
+
 [[fault]]
 patch = "tests/faults/unwrapped_commit_compare.patch"
 command = "tests/formal/run.sh"

@@ -15,7 +15,9 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 SRAM_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 LOCKUP_MASTER = "sg13g2_dllrq_1"
-UTILIZATION_LIMIT = 60.0  # until the outline is sized from the first full pass
+UTILIZATION_LIMIT = 60.0  # placed design, before the tree and repair
+UTILIZATION_TARGET = 54.0  # final design
+UTILIZATION_BAND = 1.0
 EDGE_TOLERANCE = 0.5  # um, a pin touches an edge
 CORNER_REACH = 25.0  # um from the inner corner for clk_servo and rst_servo_n
 SERVO_REACH = 150.0  # um from the inner corner for every servo pin
@@ -162,7 +164,7 @@ class Outline:
 
 # UTILIZATION
 
-def check_utilization(block, outline, report):
+def check_utilization(block, outline, report, final):
     cell_area = 0.0
     sram_area = 0.0
     sram_count = 0
@@ -185,7 +187,9 @@ def check_utilization(block, outline, report):
     problems = []
     if sram_count != 6:
         problems.append(f"{sram_count} instances of {SRAM_MASTER}, expected 6")
-    if utilization > UTILIZATION_LIMIT:
+    if final and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_BAND:
+        problems.append(f"{utilization:.1f}% is outside {UTILIZATION_TARGET:g}% +/- {UTILIZATION_BAND:g}")
+    if not final and utilization > UTILIZATION_LIMIT:
         problems.append(f"{utilization:.1f}% is above {UTILIZATION_LIMIT:g}%")
     print(f"FIGURE utilization_pct {utilization:.2f}")
     print(f"FIGURE standard_cell_area_um2 {cell_area:.0f}")
@@ -642,6 +646,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", default="build/dft/scan_chains.txt")
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--final", action="store_true", help="hold utilization to the final target")
     args = parser.parse_args()
 
     report = Report()
@@ -663,7 +668,7 @@ def main():
     classifier = design_db.Classifier(design)
 
     outline = Outline(settings, block, report)
-    check_utilization(block, outline, report)
+    check_utilization(block, outline, report, args.final)
     check_notch(block, outline, report)
     srams = find_srams(block)
     check_keepouts(block, srams, settings["halo"], report)

@@ -1,16 +1,23 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set db_stage $::env(TBS_STAGE)
+read_db $::env(RESULTS_DIR)/$db_stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Timing is read in the functional mode, with both test pins held at 0.
+# Timing is read in the functional mode, with both test pins held at 0, on
+# propagated clocks once the tree is built.
 unset -nocomplain ::env(TBS_SCAN_FREE)
+set ::clock_tree_built [expr {$db_stage ne "3_place"}]
 source $::env(TBS_ROOT)/constraints/tbs_func.sdc
-estimate_parasitics -placement
+switch $db_stage {
+  3_place - 4_cts { estimate_parasitics -placement }
+  5_1_grt { estimate_parasitics -global_routing }
+  default { read_spef $::env(RESULTS_DIR)/$db_stage.spef }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report_file $::env(REPORTS_DIR)/3_tbs_place.rpt
+set report_file $::env(REPORTS_DIR)/${db_stage}_tbs.rpt
 set report [open $report_file w]
 
 proc figure {name value} {
@@ -79,8 +86,8 @@ foreach clock {clk_servo clk_fabric} {
     puts $report $line
   }
 }
-report_checks -path_group clk_servo -path_delay max -scenes slow -format full_clock_expanded > $::env(REPORTS_DIR)/3_tbs_worst_servo.rpt
-report_checks -path_group clk_fabric -path_delay max -scenes slow -format full_clock_expanded > $::env(REPORTS_DIR)/3_tbs_worst_fabric.rpt
+report_checks -path_group clk_servo -path_delay max -scenes slow -format full_clock_expanded > $::env(REPORTS_DIR)/${db_stage}_tbs_worst_servo.rpt
+report_checks -path_group clk_fabric -path_delay max -scenes slow -format full_clock_expanded > $::env(REPORTS_DIR)/${db_stage}_tbs_worst_fabric.rpt
 
 # AREA AND DENSITY
 

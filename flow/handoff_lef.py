@@ -1,0 +1,77 @@
+import argparse
+import re
+import sys
+
+
+def read_die(def_path):
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    area = re.search(r"DIEAREA(.*?);", text, re.S).group(1)
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return points
+
+
+def notch_of(points):
+    """The notch is the part of the bounding box outside the polygon: for an
+    L with its notch in the north-east, the box above and right of the inner
+    corner."""
+    xs = sorted({x for x, _ in points})
+    ys = sorted({y for _, y in points})
+    if len(points) != 6 or len(xs) != 3 or len(ys) != 3:
+        sys.exit(f"handoff_lef: the die is not an L ({len(points)} points)")
+    inner = (xs[1], ys[1])
+    if inner not in points:
+        sys.exit("handoff_lef: no inner corner found")
+    return inner[0], inner[1], xs[2], ys[2]
+
+
+# The outline comes from the final DEF's DIEAREA. A pin or obstruction that
+# reaches into the notch is an error, because the chip places the ADC there.
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    points = read_die(args.def_path)
+    nx0, ny0, nx1, ny1 = notch_of(points)
+    with open(args.lef) as handle:
+        lines = handle.read().splitlines()
+
+    # Shapes in the notch
+    intruders = 0
+    for line in lines:
+        match = re.match(r"\s*RECT\s+(?:MASK \d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if not match:
+            continue
+        x0, y0, x1, y1 = map(float, match.groups())
+        if x1 > nx0 + 1e-3 and y1 > ny0 + 1e-3 and x0 < nx1 and y0 < ny1:
+            intruders += 1
+            print(f"handoff_lef: shape in the notch: {line.strip()}")
+    if intruders:
+        sys.exit(f"handoff_lef: {intruders} shapes reach into the notch")
+
+    # OVERLAP outline
+    polygon = " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+    out = []
+    inserted = False
+    for line in lines:
+        out.append(line)
+        if not inserted and line.strip() == "OBS":
+            out.append("      LAYER OVERLAP ;")
+            out.append(f"        POLYGON {polygon} ;")
+            inserted = True
+    if not inserted:
+        sys.exit("handoff_lef: the abstract has no OBS section")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"FIGURE lef_outline {polygon}")
+
+
+if __name__ == "__main__":
+    main()
