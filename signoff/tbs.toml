@@ -1,9 +1,12 @@
 include = "signoff/tbs.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/tbs/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tbs/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/tbs/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/tbs/base/6_final.gds"
 
 [[macro]]
