@@ -26,6 +26,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbound.write_gray", "u_inbound.read_gray", "u_response_lane.write_gray", "u_response_lane.read_gray", "u_channel*.u_lane.write_gray", "u_channel*.u_lane.read_gray", "u_channel*.u_lane.write_binary", "u_channel*.u_lane.read_binary"]
+to = ["*.u_sync_write_ptr.stage*", "*.u_sync_read_ptr.stage*"]
+gated_by = ["u_crossing_ctrl.servo_clear*", "u_crossing_ctrl.fabric_clear*"]
+reason = "Gray pointers of the crossing FIFOs; synthesis merges the top bit of each binary count with the Gray count's, which is the same value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing_ctrl.fabric_halt", "u_crossing_ctrl.servo_clean", "u_crossing_ctrl.servo_halt"]
+reason = "halt and clear handshake of the crossings, each flag held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_servo_n"]
+to = ["u_reset_servo.stage0"]
+modes = ["func"]
+reason = "servo reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_reset_fabric.stage0"]
+modes = ["func"]
+reason = "fabric reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_fabric.stage2"]
+modes = ["func"]
+reason = "servo-side copy of the fabric reset for the packet parser and response sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_inbound.storage", "u_response_lane.storage", "u_channel*.u_lane.storage"]
+to = ["u_decoder.*", "u_arbiter.*"]
+reason = "FIFO words, read only from a slot that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out is read by the tester in shift mode only, where both clock ports carry the one scan clock"
+
 [[allow]]
 what = "latch"
 names = ["tbs_lockup_*"]
