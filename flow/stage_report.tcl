@@ -76,6 +76,24 @@ if {![dict size $stages]} {
   puts "WARNING TBS: no register carries a stage prefix s<N>_"
 }
 
+# SRAM CLOCKS
+
+# The SRAM clock pins are meant to be early on the tree. Each one's latency is
+# read from the capture side of a path into its address pin, against the mean
+# arrival at the registers, at the slow corner.
+if {$::clock_tree_built} {
+  set mean [mean_clock_arrival clk_servo slow]
+  foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"] {
+    sta::redirect_string_begin
+    report_checks -to [get_pins "[get_full_name $sram]/A_ADDR\[0\]"] -path_delay max -scenes slow -format full
+    set text [sta::redirect_string_end]
+    set latencies [regexp -all -inline -line {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text]
+    set latency [lindex $latencies end]
+    figure sram_clock_lead_ns_[regsub -all {[.\[\]]} [get_full_name $sram] _] [format %.3f [expr {$mean - $latency}]]
+  }
+  figure clk_servo_mean_arrival_ns [format %.3f $mean]
+}
+
 # WORST PATHS
 
 foreach clock {clk_servo clk_fabric} {
