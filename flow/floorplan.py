@@ -80,20 +80,26 @@ class Outline:
 
 def place_pairs(outline, settings, sram_width, sram_height):
     channel = settings["channel"]
+    gap = snap_up(settings["pair_gap"], SITE_WIDTH)
     placements = {}
+
+    # Each pair stands a gap away from the die edge or the notch at the end of
+    # its channel, so that the channel opens at both ends. With one end closed,
+    # global routing of run 011 took the channel's nets over the SRAMs and
+    # through the notch.
 
     # South pairs: lower SRAM on the core's south edge, upper one a channel above
     # with its lower edge on a row boundary.
     south_lower_y = outline.core_bottom
     south_upper_y = snap_up(south_lower_y + sram_height + channel, ROW_HEIGHT)
-    placements["shape"] = (outline.core_left, south_lower_y, south_upper_y)
-    history01_x = round(outline.core_right - sram_width, 3)
+    placements["shape"] = (round(outline.core_left + gap, 3), south_lower_y, south_upper_y)
+    history01_x = round(snap(outline.core_right - sram_width - gap, SITE_WIDTH), 3)
     placements["history01"] = (history01_x, south_lower_y, south_upper_y)
 
-    # North pair: upper SRAM on the core's north edge and against the notch.
+    # North pair: upper SRAM on the core's north edge, a gap west of the notch.
     north_upper_y = round(outline.core_top - sram_height, 3)
     north_lower_y = snap(north_upper_y - channel - sram_height, ROW_HEIGHT)
-    history23_x = round(outline.core_notch_x - sram_width, 3)
+    history23_x = round(snap(outline.core_notch_x - sram_width - gap, SITE_WIDTH), 3)
     placements["history23"] = (history23_x, north_lower_y, north_upper_y)
     return placements
 
