@@ -89,11 +89,10 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(TBS_FLOW)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TBS_FLOW)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# The channels between the SRAMs of a pair open only at their ends, and global
-# routing of run 011 left overflow over the SRAMs and the notch, which
-# detailed routing must go round. The floorplan change that removes it comes
-# with the next placement, so congestion is allowed here for this pass.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The first full passes allow congestion, so that detailed routing runs and
+# shows what is left however the global route ends (run 011 overflowed over
+# the SRAMs and in the notch).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export ADDITIONAL_GDS = $(TBS_SRAM_DIR)/gds/$(TBS_SRAM).gds
 
 # FINAL
