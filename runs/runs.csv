@@ -7,3 +7,7 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 008b,b5b3f0d TAPS=9 ABC speed script,detailed placement,-5.705,-3733.73,-0.284,,,1365955,82667
 009,8981cf0 TAPS=9 RTL timing fixes,detailed placement,-4.573,-2310.68,-0.267,,,1348039,80614
 010,67e3604 TAPS=9 setup repair after placement (CI run),detailed placement,-2.841,-759.64,-0.266,,,1353824,81133
+011a,9b6f8fb TAPS=9 synthesis without Yosys's own ABC pass,detailed placement,-2.392,-942.44,-0.280,,,1373292,82371
+011b,c3cf24f clock tree with bounded setup repair and hold repair,clock tree,-1.981,-971.75,0.000,,,1522987,86871
+011c,a2a37b5 global-route reserves 0.65/0.5/0.15,global route (failed on overflow),,,,9955,,,
+011d,e5b63ca reserves 0.5/0.3/0.15 and congestion allowed,global route (stopped in incremental routing),,,,4753,,,
