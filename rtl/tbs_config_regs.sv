@@ -159,14 +159,13 @@ module tbs_config_regs
   end
 
   // READ MUX
-  logic [1:0]  read_channel;
+  // A read takes two edges. Each channel's word is picked at the first, and
+  // the page at the second, because the live counters sit with their channels
+  // across the die. The decoder holds the address until the data returns.
   logic [7:0]  read_offset;
   logic [31:0] global_data;
-  logic [31:0] channel_data;
-  logic [31:0] coeff_data;
-  logic [31:0] read_next;
+  logic [31:0] channel_data [CHANNELS];
 
-  assign read_channel = 2'(read_address[9:8] - 2'd1);
   assign read_offset = read_address[7:0];
 
   always_comb begin
@@ -180,46 +179,78 @@ module tbs_config_regs
     endcase
   end
 
-  logic [TAPS*COEFF_WIDTH-1:0] coeff_row;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_read
+    logic [TAPS*COEFF_WIDTH-1:0] coeff_row;
+    logic [31:0]                 coeff_data;
 
-  assign coeff_row = shadow_coeff[read_channel];
+    assign coeff_row = shadow_coeff[c];
 
-  always_comb begin
-    coeff_data = 32'd0;
-    for (int t = 0; t < TAPS; t++) begin
-      if (32'(read_offset[3:0]) == t) begin
-        coeff_data = {{(32-COEFF_WIDTH){1'b0}}, coeff_row[t*COEFF_WIDTH +: COEFF_WIDTH]};
+    always_comb begin
+      coeff_data = 32'd0;
+      for (int t = 0; t < TAPS; t++) begin
+        if (32'(read_offset[3:0]) == t) begin
+          coeff_data = {{(32-COEFF_WIDTH){1'b0}}, coeff_row[t*COEFF_WIDTH +: COEFF_WIDTH]};
+        end
+      end
+    end
+
+    always_comb begin
+      case (read_offset)
+        8'h00: channel_data[c] = {31'd0, shadow_enable[c]};
+        8'h01: channel_data[c] = {16'd0, shadow_threshold[c]};
+        8'h02: channel_data[c] = {16'd0, shadow_gap[c]};
+        8'h03: channel_data[c] = shadow_k[c];
+        8'h20: channel_data[c] = {27'd0, frame_error_flag[c], overflow_flag[c], reject_flag[c], late_flag[c], channel_pending[c]};
+        8'h21: channel_data[c] = {8'd0, sample_count[c]};
+        8'h22: channel_data[c] = {16'd0, drop_count[c]};
+        8'h23: channel_data[c] = {16'd0, frame_count[c]};
+        8'h24: channel_data[c] = {16'd0, frame_error_count[c]};
+        8'h25: channel_data[c] = {16'd0, peak_count[c]};
+        8'h26: channel_data[c] = {23'd0, history_fill[c]};
+        8'h28: channel_data[c] = {31'd0, active_enable[c]};
+        8'h29: channel_data[c] = {16'd0, active_threshold[c]};
+        8'h2a: channel_data[c] = {16'd0, active_gap[c]};
+        8'h2b: channel_data[c] = active_k[c];
+        8'h2c: channel_data[c] = {8'd0, commit_index[c]};
+        default: channel_data[c] = (read_offset[7:4] == 4'h1) ? coeff_data : 32'd0;
+      endcase
+    end
+  end
+
+  // FIRST EDGE
+  logic        read_picked;
+  logic [7:0]  page_pick;
+  logic [31:0] global_pick;
+  logic [31:0] channel_pick [CHANNELS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_picked <= 1'b0;
+      page_pick <= 8'd0;
+      global_pick <= 32'd0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_pick[c] <= 32'd0;
+      end
+    end else begin
+      read_picked <= read_request;
+      if (read_request) begin
+        page_pick <= read_address[15:8];
+        global_pick <= global_data;
+        for (int c = 0; c < CHANNELS; c++) begin
+          channel_pick[c] <= channel_data[c];
+        end
       end
     end
   end
 
-  always_comb begin
-    case (read_offset)
-      8'h00: channel_data = {31'd0, shadow_enable[read_channel]};
-      8'h01: channel_data = {16'd0, shadow_threshold[read_channel]};
-      8'h02: channel_data = {16'd0, shadow_gap[read_channel]};
-      8'h03: channel_data = shadow_k[read_channel];
-      8'h20: channel_data = {27'd0, frame_error_flag[read_channel], overflow_flag[read_channel], reject_flag[read_channel], late_flag[read_channel], channel_pending[read_channel]};
-      8'h21: channel_data = {8'd0, sample_count[read_channel]};
-      8'h22: channel_data = {16'd0, drop_count[read_channel]};
-      8'h23: channel_data = {16'd0, frame_count[read_channel]};
-      8'h24: channel_data = {16'd0, frame_error_count[read_channel]};
-      8'h25: channel_data = {16'd0, peak_count[read_channel]};
-      8'h26: channel_data = {23'd0, history_fill[read_channel]};
-      8'h28: channel_data = {31'd0, active_enable[read_channel]};
-      8'h29: channel_data = {16'd0, active_threshold[read_channel]};
-      8'h2a: channel_data = {16'd0, active_gap[read_channel]};
-      8'h2b: channel_data = active_k[read_channel];
-      8'h2c: channel_data = {8'd0, commit_index[read_channel]};
-      default: channel_data = (read_offset[7:4] == 4'h1) ? coeff_data : 32'd0;
-    endcase
-  end
+  // SECOND EDGE
+  logic [31:0] read_next;
 
   always_comb begin
-    if (read_address[15:8] == 8'h00) begin
-      read_next = global_data;
-    end else if (read_address[15:8] <= 8'h04) begin
-      read_next = channel_data;
+    if (page_pick == 8'h00) begin
+      read_next = global_pick;
+    end else if (page_pick <= 8'h04) begin
+      read_next = channel_pick[2'(page_pick - 8'd1)];
     end else begin
       read_next = 32'd0;
     end
@@ -230,8 +261,8 @@ module tbs_config_regs
       read_valid <= 1'b0;
       read_data <= 32'd0;
     end else begin
-      read_valid <= read_request;
-      if (read_request) begin
+      read_valid <= read_picked;
+      if (read_picked) begin
         read_data <= read_next;
       end
     end
