@@ -1,5 +1,7 @@
 include = "signoff/tbs.limits.toml"
 design = "design.json"
+# About 90,000 cells and six SRAMs: every tool gets three times its usual time.
+patience = 3
 
 [vars]
 stage = "6_final"
