@@ -11,3 +11,7 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 011b,c3cf24f clock tree with bounded setup repair and hold repair,clock tree,-1.981,-971.75,0.000,,,1522987,86871
 011c,a2a37b5 global-route reserves 0.65/0.5/0.15,global route (failed on overflow),,,,9955,,,
 011d,e5b63ca reserves 0.5/0.3/0.15 and congestion allowed,global route (stopped in incremental routing),,,,4753,,,
+012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,detailed placement,-1.419,-178.97,-0.283,,,1379071,82982
+012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,clock tree,-1.551,-306.10,0.017,,,1534984,87704
+012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,global route,-1.508,-829.06,-0.060,0,,1545272,88429
+012b,d17a5e2 second pipeline cut (latency 24) and channel front rework,detailed placement,-0.459,-3.52,-0.266,,,1480505,77775

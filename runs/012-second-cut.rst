@@ -1,0 +1,168 @@
+012 Open SRAM channels, sized outline and the second pipeline cut
+=================================================================
+
+Run 011's global route showed the floorplan's fault, and its placed paths the
+RTL's. This run has two branches on one flow: 012a takes the RTL of run 011
+through the new floorplan to routing, and 012b places the reworked RTL.
+
+Both use the flow of commit 8c2bc6e: SRAM pairs 60 um from the edge that closed
+their channels, channels 120 um wide, a die 2720 um wide (sized from run 011's
+area for 54% of the L core), and setup repair over every failing endpoint after
+placement and after the clock tree, bounded at 800 moves. Each was built with
+``make`` from a clean build folder, eight threads on pinned cores.
+
+012a: the RTL of run 011 on the new floorplan
+---------------------------------------------
+
+Commit 8c2bc6e, then 85d293f (sign-off settings only) for the final steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_servo WNS (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Cells / area (um2)
+     - Utilization
+   * - Placement
+     - -1.419
+     - -178.97
+     - -0.283
+     - 82,982 / 1,379,071
+     - 49.7%
+   * - Clock tree
+     - -1.551
+     - -306.10
+     - +0.017
+     - 87,704 / 1,534,984
+     - 54.0%
+   * - Global route
+     - -1.508
+     - -829.06
+     - -0.060
+     - 88,429 / 1,545,272
+     - 54.2%
+
+The bounded repair after placement took the worst slack from -4.80 to
+-1.05 ns in 3,454 moves (the stage report, with the test pins held, reads
+-1.42 ns after legalization). Global routing ended with no overflow at all::
+
+    Metal2          417807        191682           45.88%             0 /  0 /  0
+    Metal3          697423        313206           44.91%             0 /  0 /  0
+    Metal4          722683        105685           14.62%             0 /  0 /  0
+    Metal5          831765        107925           12.98%             0 /  0 /  0
+
+against 9,955 on run 011's floorplan. The stock tree still takes the SRAM clock
+pins only 0 to 0.2 ns ahead of the mean register arrival (2.35 ns).
+
+The RTL of run 011 cannot meet the period on this floorplan: at global route
+every stage from s1 to s9 but s7 is still 0.9 to 1.5 ns short.
+
+012b: the second pipeline cut
+-----------------------------
+
+The unit timing of the channel (Yosys and ABC as the flow runs them, slow
+corner, no wires) showed why the stages placed long. ABC maps every path
+shorter than the design's worst for area, which turns each adder off that path
+into a ripple chain, and placement stretches those chains. Passing ABC a delay
+target changes nothing, because the flow's script has no place for it. The RTL
+was therefore cut so that no stage after the filter forms a sum wider than 12
+bits:
+
+* the peak detector takes the first fraction bit by comparison, and the
+  interpolation divider one bit a stage with split trial sums;
+* the framer's gap test runs on the early stamp, and its sums advance in three
+  chunks;
+* the ratio divider normalizes AC and divides by radix-2 SRT with a carry-save
+  residual, two digits a cycle, and corrects the quotient by the sign of the
+  last residual;
+* the LPOS detector adds and compares on separate edges;
+* the servo pins feed only the input register, and the sample counter and the
+  commit timer work from the registered valid bit;
+* the filter keeps Booth-recoded coefficients and sums three selected sample
+  multiples with the partial sum in one carry-save tree;
+* register reads take two edges, each channel's word picked beside its
+  counters first.
+
+The position latency went from 17 to 24 cycles, the target itself (speed 33,
+LPOS 34, burst-count frame error 11). The bench passes every run at 24/24,
+mutants 27 of 30 and 20 of 20, coverage 100% of lines and 99.6% of branches.
+
+A placement of the position-pipeline part alone had put the worst paths at
+the servo valid pins into the sample counter (-2.02 ns) and in the register
+read (-1.38 ns), which the front rework and the two-edge register read
+(commit 3512e00) answer. The merged design placed as follows
+(``3_place_tbs.rpt``, commit d17a5e2)::
+
+    FIGURE clk_servo_setup_wns_ns -0.459
+    FIGURE clk_servo_setup_tns_ns -3.52
+    FIGURE clk_servo_setup_failing_endpoints 42
+    FIGURE clk_fabric_setup_wns_ns 0.330
+    FIGURE placed_cells 77775
+    FIGURE cell_area_um2 1480505
+    FIGURE utilization_l_core_pct 52.5
+
+    -0.459  u_decoder.shape_payload[41]$_DFFE_PN0P__clone1/Q -> u_shape_lib.sram_address[3]$_DFFE_PN0P_/D
+    -0.292  u_channel0.u_ratio.s14_state[35]$_DFF_PN0_/Q -> u_channel0.u_ratio.s23_result[16]$_DFFE_PN0P_/D
+    -0.183  u_channel1.u_history.u_ram.u_sram/A_DOUT[38] -> u_channel1.u_history.read_capture[38]$_DFF_PN0_/D
+
+The worst path ran from the decoder's word through the far channels' pending
+bits into the shape SRAM's address. Commit c195d1a takes the pending bits out
+of the address path.
+
+.. list-table:: Worst setup slack by stage at placement (ns)
+   :header-rows: 1
+
+   * - Stage
+     - s1
+     - s2
+     - s3
+     - s4
+     - s5
+     - s6
+     - s7
+     - s8
+     - s9
+     - s10
+     - s11
+     - s12
+     - s13
+     - s14
+     - s23
+   * - 012a
+     - -0.890
+     - -0.738
+     - -0.350
+     - -0.459
+     - -0.595
+     - -0.762
+     - +1.082
+     - -1.135
+     - -1.174
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012b
+     - -0.115
+     - +0.861
+     - +0.353
+     - +0.720
+     - +1.660
+     - +0.982
+     - +1.439
+     - +1.951
+     - +3.242
+     - +0.498
+     - +2.185
+     - +2.243
+     - +1.536
+     - -0.101
+     - -0.292
+
+Stage numbers name different logic in the two branches. The second cut meets
+the per-stage depth but not the stage-balance target: s9 (the last fraction
+bit, which needs only a sign) and s11 to s13 are light by 2 to 3 ns.
