@@ -163,11 +163,13 @@ module tbs_channel #(
 
   // PEAK DETECTOR
   logic        s2_peak_found;
-  logic [23:0] s5_early_stamp;
-  logic [5:0]  s5_early_fraction;
-  logic        s6_peak_valid;
-  logic [31:0] s6_peak_time;
-  logic [10:0] s6_peak_amplitude;
+  logic        s3_early_peak;
+  logic [23:0] s3_early_stamp;
+  logic        s8_late_peak;
+  logic [6:0]  s8_early_fraction;
+  logic        s9_peak_valid;
+  logic [31:0] s9_peak_time;
+  logic [10:0] s9_peak_amplitude;
 
   tbs_peak_detector u_peak (
     .clk             (clk_servo),
@@ -179,69 +181,91 @@ module tbs_channel #(
     .index_last      (s1_index_last),
     .threshold       (active_threshold),
     .peak_found      (s2_peak_found),
-    .early_stamp     (s5_early_stamp),
-    .early_fraction  (s5_early_fraction),
-    .peak_valid      (s6_peak_valid),
-    .peak_time       (s6_peak_time),
-    .peak_amplitude  (s6_peak_amplitude)
+    .early_peak      (s3_early_peak),
+    .early_stamp     (s3_early_stamp),
+    .late_peak       (s8_late_peak),
+    .early_fraction  (s8_early_fraction),
+    .peak_valid      (s9_peak_valid),
+    .peak_time       (s9_peak_time),
+    .peak_amplitude  (s9_peak_amplitude)
   );
 
   // BURST FRAMER
-  logic        s7_record_valid;
-  logic [47:0] s7_record;
-  logic        s7_frame_done;
-  logic [31:0] s7_frame_ac;
-  logic [31:0] s7_frame_difference;
-  logic [31:0] s7_metric_a;
-  logic [31:0] s7_metric_b;
-  logic        s7_error_valid;
-  logic [1:0]  s7_error_cause;
-  logic [2:0]  s7_error_state;
+  logic        s10_record_valid;
+  logic [47:0] s10_record;
+  logic        s10_frame_done;
+  logic        frame_closing;
+  logic        s12_frame_ready;
+  logic [8:0]  s10_ac_low;
+  logic [10:0] s11_ac_middle;
+  logic [9:0]  s12_ac_top;
+  logic [8:0]  s10_difference_low;
+  logic [10:0] s11_difference_middle;
+  logic [10:0] s12_difference_top;
+  logic [8:0]  s10_metric_a_low;
+  logic [10:0] s11_metric_a_middle;
+  logic [10:0] s12_metric_a_top;
+  logic [8:0]  s10_metric_b_low;
+  logic [10:0] s11_metric_b_middle;
+  logic [10:0] s12_metric_b_top;
+  logic        s10_error_valid;
+  logic [1:0]  s10_error_cause;
+  logic [2:0]  s10_error_state;
 
   tbs_burst_framer u_framer (
-    .clk              (clk_servo),
-    .rst_n            (rst_servo_n),
-    .sample_valid     (s0_valid),
-    .peak_found       (s2_peak_found),
-    .early_stamp      (s5_early_stamp),
-    .early_fraction   (s5_early_fraction),
-    .gap              (active_gap),
-    .peak_valid       (s6_peak_valid),
-    .peak_time        (s6_peak_time),
-    .peak_amplitude   (s6_peak_amplitude),
-    .record_valid     (s7_record_valid),
-    .record           (s7_record),
-    .frame_done       (s7_frame_done),
-    .frame_ac         (s7_frame_ac),
-    .frame_difference (s7_frame_difference),
-    .metric_a         (s7_metric_a),
-    .metric_b         (s7_metric_b),
-    .error_valid      (s7_error_valid),
-    .error_cause      (s7_error_cause),
-    .error_state      (s7_error_state)
+    .clk               (clk_servo),
+    .rst_n             (rst_servo_n),
+    .sample_valid      (s0_valid),
+    .peak_found        (s2_peak_found),
+    .early_peak        (s3_early_peak),
+    .early_stamp       (s3_early_stamp),
+    .gap               (active_gap),
+    .early_fraction    (s8_early_fraction),
+    .peak_valid        (s9_peak_valid),
+    .peak_time         (s9_peak_time),
+    .peak_amplitude    (s9_peak_amplitude),
+    .record_valid      (s10_record_valid),
+    .record            (s10_record),
+    .frame_done        (s10_frame_done),
+    .frame_closing     (frame_closing),
+    .frame_ready       (s12_frame_ready),
+    .ac_low            (s10_ac_low),
+    .ac_middle         (s11_ac_middle),
+    .ac_top            (s12_ac_top),
+    .difference_low    (s10_difference_low),
+    .difference_middle (s11_difference_middle),
+    .difference_top    (s12_difference_top),
+    .metric_a_low      (s10_metric_a_low),
+    .metric_a_middle   (s11_metric_a_middle),
+    .metric_a_top      (s12_metric_a_top),
+    .metric_b_low      (s10_metric_b_low),
+    .metric_b_middle   (s11_metric_b_middle),
+    .metric_b_top      (s12_metric_b_top),
+    .error_valid       (s10_error_valid),
+    .error_cause       (s10_error_cause),
+    .error_state       (s10_error_state)
   );
 
   // RATIO DIVIDER
-  logic        s16_position_valid;
-  logic [15:0] position;
-  logic        position_saturated;
-  logic        s16_speed_valid;
-  logic [15:0] speed;
-  logic        speed_saturated;
+  // K is taken while the C3 peak is at s8, when the framer already knows
+  // whether that peak can complete the frame.
+  logic        s23_position_valid;
+  logic        s32_speed_valid;
+  logic [15:0] s23_result;
+  logic        s23_result_saturated;
 
   tbs_ratio_divider u_ratio (
-    .clk                (clk_servo),
-    .rst_n              (rst_servo_n),
-    .frame_done         (s7_frame_done),
-    .frame_ac           (s7_frame_ac),
-    .frame_difference   (s7_frame_difference),
-    .speed_constant     (active_k),
-    .position_valid     (s16_position_valid),
-    .position           (position),
-    .position_saturated (position_saturated),
-    .speed_valid        (s16_speed_valid),
-    .speed              (speed),
-    .speed_saturated    (speed_saturated)
+    .clk              (clk_servo),
+    .rst_n            (rst_servo_n),
+    .frame_ready      (s12_frame_ready),
+    .frame_ac         ({s12_ac_top, s11_ac_middle, s10_ac_low}),
+    .frame_difference ({s12_difference_top, s11_difference_middle, s10_difference_low}),
+    .speed_constant   (active_k),
+    .speed_capture    (s8_late_peak & frame_closing),
+    .position_valid   (s23_position_valid),
+    .speed_valid      (s32_speed_valid),
+    .result           (s23_result),
+    .result_saturated (s23_result_saturated)
   );
 
   // LPOS DETECTOR
@@ -251,10 +275,10 @@ module tbs_channel #(
   tbs_lpos_viterbi u_lpos (
     .clk         (clk_servo),
     .rst_n       (rst_servo_n),
-    .frame_done  (s7_frame_done),
-    .frame_error (s7_error_valid),
-    .metric_a    (s7_metric_a),
-    .metric_b    (s7_metric_b),
+    .frame_done  (s10_frame_done),
+    .frame_error (s10_error_valid),
+    .metric_a    ({s12_metric_a_top, s11_metric_a_middle, s10_metric_a_low}),
+    .metric_b    ({s12_metric_b_top, s11_metric_b_middle, s10_metric_b_low}),
     .lpos_valid  (lpos_valid),
     .lpos_word   (lpos_word)
   );
@@ -264,8 +288,8 @@ module tbs_channel #(
     .clk          (clk_servo),
     .rst_n        (rst_servo_n),
     .scan_enable  (scan_enable),
-    .record_valid (s7_record_valid),
-    .record       (s7_record),
+    .record_valid (s10_record_valid),
+    .record       (s10_record),
     .read_request (history_read_request),
     .read_slot    (history_read_slot),
     .read_grant   (history_read_grant),
@@ -285,17 +309,17 @@ module tbs_channel #(
     .clk                (clk_servo),
     .rst_n              (rst_servo_n),
     .time_counter       (time_counter),
-    .position_valid     (s16_position_valid),
-    .position           (position),
-    .position_saturated (position_saturated),
-    .speed_valid        (s16_speed_valid),
-    .speed              (speed),
-    .speed_saturated    (speed_saturated),
+    .position_valid     (s23_position_valid),
+    .position           (s23_result),
+    .position_saturated (s23_result_saturated),
+    .speed_valid        (s32_speed_valid),
+    .speed              (s23_result),
+    .speed_saturated    (s23_result_saturated),
     .lpos_valid         (lpos_valid),
     .lpos_word          (lpos_word),
-    .error_valid        (s7_error_valid),
-    .error_cause        (s7_error_cause),
-    .error_state        (s7_error_state),
+    .error_valid        (s10_error_valid),
+    .error_cause        (s10_error_cause),
+    .error_state        (s10_error_state),
     .lane_halt          (lane_halt),
     .lane_full          (lane_full),
     .lane_write_valid   (lane_write_valid),
@@ -331,19 +355,19 @@ module tbs_channel #(
       if (drop_event && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;
       end
-      if (s7_frame_done && frame_count != 16'hFFFF) begin
+      if (s10_frame_done && frame_count != 16'hFFFF) begin
         frame_count <= frame_count + 16'd1;
       end
-      if (s7_error_valid && frame_error_count != 16'hFFFF) begin
+      if (s10_error_valid && frame_error_count != 16'hFFFF) begin
         frame_error_count <= frame_error_count + 16'd1;
       end
-      if (s7_record_valid) begin
+      if (s10_record_valid) begin
         peak_count <= peak_count + 16'd1;
       end
     end
   end
 
   assign overflow_event = drop_event;
-  assign frame_error_event = s7_error_valid;
+  assign frame_error_event = s10_error_valid;
 
 endmodule

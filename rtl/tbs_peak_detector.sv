@@ -9,107 +9,164 @@ module tbs_peak_detector (
   input  logic [23:0]        index_last,       // sample index of y_last plus one
   input  logic [15:0]        threshold,        // in force at the confirming sample
   output logic               peak_found,       // s2
-  output logic [23:0]        early_stamp,      // s5
-  output logic [5:0]         early_fraction,   // s5, fraction bits 7 to 2
-  output logic               peak_valid,       // s6
-  output logic [31:0]        peak_time,        // s6
-  output logic [10:0]        peak_amplitude    // s6
+  output logic               early_peak,       // s3
+  output logic [23:0]        early_stamp,      // s3
+  output logic               late_peak,        // s8
+  output logic [6:0]         early_fraction,   // s8, fraction bits 7 to 1
+  output logic               peak_valid,       // s9
+  output logic [31:0]        peak_time,        // s9
+  output logic [10:0]        peak_amplitude    // s9
 );
 
-  // Carry-save row, x + y + z = sum + carry with carry[0] clear
-  function automatic logic [43:0] carry_save(logic [21:0] x, logic [21:0] y, logic [21:0] z);
-    logic [21:0] sum;
-    logic [21:0] carry;
+  // SUMS
+  // Carry-save row, x + y + z + carry_in = sum + carry
+  function automatic logic [39:0] carry_save(logic [19:0] x, logic [19:0] y, logic [19:0] z,
+                                             logic carry_in);
+    logic [19:0] sum;
+    logic [19:0] carry;
     sum = x ^ y ^ z;
-    carry = {x[20:0] & y[20:0] | x[20:0] & z[20:0] | y[20:0] & z[20:0], 1'b0};
+    carry = {x[18:0] & y[18:0] | x[18:0] & z[18:0] | y[18:0] & z[18:0], carry_in};
     return {sum, carry};
   endfunction
 
+  // A 20-bit sum x + y + carry_in with only its low 11 bits resolved: the
+  // carry out of bit 10, the low part, and the two high parts still to be
+  // added. The low part forms its upper five bits for both carries and
+  // picks one, because the mapper folds a plain adder of this width back
+  // into a ripple chain.
+  function automatic logic [29:0] split_sum(logic [19:0] x, logic [19:0] y, logic carry_in);
+    logic [6:0] low;
+    logic [5:0] high_plain;
+    logic [5:0] high_carried;
+    low = {1'b0, x[5:0]} + {1'b0, y[5:0]} + {6'd0, carry_in};
+    high_plain = {1'b0, x[10:6]} + {1'b0, y[10:6]};
+    high_carried = {1'b0, x[10:6]} + {1'b0, y[10:6]} + 6'd1;
+    return {low[6] ? high_carried : high_plain, low[5:0], x[19:11], y[19:11]};
+  endfunction
+
   // PEAK TEST
-  logic               above;
-  logic               is_peak;
-  logic [17:0]        rise;             // a
+  logic above;
+  logic is_peak;
+  logic rising;                         // y[n+1] >= y[n-1], fraction bit 7
 
   assign above = !y_last[17] && (y_last[16:0] > {1'b0, threshold});
   assign is_peak = y_valid && above && (y_last >= y_before) && (y_last > y_newest);
-  assign rise = 18'(y_last - y_before);
+  assign rising = ($signed(y_newest[17:9]) > $signed(y_before[17:9]))
+                | (y_newest[17:9] == y_before[17:9]) & (y_newest[8:0] >= y_before[8:0]);
 
-  // SPAN AND FIRST TRIAL
-  // The first divider step needs 4a - 3 (a + b) = 3yn - 2yl - yb, which is
-  // formed here straight from the filter outputs, and the interpolation's
-  // first stage forms 3 (a + b) beside its step. The span is the inverse of
-  // its negation, so ~(2yl) supplies the minus sign without an extra
-  // carry-in: a + b = ~(yb + yn + ~2yl).
-  logic [21:0] last_wide;
-  logic [21:0] before_wide;
-  logic [21:0] newest_wide;
-  logic [21:0] span_sum;
-  logic [21:0] span_carry;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] span_full;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [18:0] span;                    // a + b
-  logic [21:0] trial_three;             // 4a - 3 (a + b)
+  // FIRST DIVISION STEPS
+  // With a = yl - yb and b = yl - yn the fraction is floor(256 a / s) for
+  // s = a + b. The first bit compares 2a with s, which is yn against yb.
+  // The remainder after it and the trial of the second bit are formed
+  // straight from the filter outputs for both values of that bit:
+  //   remainder  yn - yb            or 2yl - 2yb
+  //   trial      3yn - yb - 2yl     or 2yl - 3yb + yn
+  // Only the low parts are resolved here. Every inverted operand adds its
+  // one through a free carry bit or a carry in. Both candidates go on, and
+  // the first bit, whose comparison fills this stage, picks at s3.
+  logic [19:0] before_wide;
+  logic [19:0] last_wide;
+  logic [19:0] newest_wide;
+  logic [19:0] span_sum;
+  logic [19:0] span_carry;
+  logic [19:0] rising_sum;
+  logic [19:0] rising_carry;
+  logic [19:0] rising_trial_sum;
+  logic [19:0] rising_trial_carry;
+  logic [19:0] falling_sum;
+  logic [19:0] falling_carry;
+  logic [19:0] falling_trial_sum;
+  logic [19:0] falling_trial_carry;
+  logic [29:0] span_split;
+  logic [29:0] rising_remainder;
+  logic [29:0] falling_remainder;
+  logic [29:0] rising_trial;
+  logic [29:0] falling_trial;
 
-  assign last_wide = 22'(y_last);
-  assign before_wide = 22'(y_before);
-  assign newest_wide = 22'(y_newest);
+  assign before_wide = 20'(y_before);
+  assign last_wide = 20'(y_last);
+  assign newest_wide = 20'(y_newest);
 
-  assign {span_sum, span_carry} = carry_save(before_wide, newest_wide, ~(last_wide << 1));
-  assign span_full = ~(span_sum + span_carry);
-  assign span = span_full[18:0];
+  assign {span_sum, span_carry} = carry_save(last_wide << 1, ~before_wide, ~newest_wide, 1'b1);
+  assign span_split = split_sum(span_sum, span_carry, 1'b1);
 
-  assign trial_three = newest_wide + (newest_wide << 1) - (last_wide << 1) - before_wide;
+  assign rising_remainder = split_sum(newest_wide, ~before_wide, 1'b1);
+  assign falling_remainder = split_sum(last_wide << 1, ~(before_wide << 1), 1'b1);
+
+  assign {rising_sum, rising_carry} = carry_save(newest_wide, newest_wide << 1, ~before_wide, 1'b1);
+  assign {rising_trial_sum, rising_trial_carry} = carry_save(rising_sum, rising_carry, ~(last_wide << 1), 1'b1);
+  assign rising_trial = split_sum(rising_trial_sum, rising_trial_carry, 1'b0);
+
+  assign {falling_sum, falling_carry} = carry_save(last_wide << 1, newest_wide, ~before_wide, 1'b1);
+  assign {falling_trial_sum, falling_trial_carry} = carry_save(falling_sum, falling_carry, ~(before_wide << 1), 1'b1);
+  assign falling_trial = split_sum(falling_trial_sum, falling_trial_carry, 1'b0);
 
   // S2
-  // A peak has 0 <= a < 2^18 and 0 < a + b < 2^19.
   logic        s2_peak;
-  logic [17:0] s2_rise;
-  logic [18:0] s2_span;
-  logic [21:0] s2_trial_three;
-  logic [23:0] s2_index;
+  logic        s2_rising;
+  logic [29:0] s2_span;
+  logic [29:0] s2_rising_remainder;
+  logic [29:0] s2_falling_remainder;
+  logic [29:0] s2_rising_trial;
+  logic [29:0] s2_falling_trial;
+  logic [11:0] s2_index_low;
+  logic [11:0] s2_index_high;
+  logic [11:0] s2_index_high_less;    // s2_index_high - 1
   logic [10:0] s2_amplitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_peak <= 1'b0;
-      s2_rise <= '0;
+      s2_rising <= 1'b0;
       s2_span <= '0;
-      s2_trial_three <= '0;
-      s2_index <= '0;
+      s2_rising_remainder <= '0;
+      s2_falling_remainder <= '0;
+      s2_rising_trial <= '0;
+      s2_falling_trial <= '0;
+      s2_index_low <= '0;
+      s2_index_high <= '0;
+      s2_index_high_less <= '0;
       s2_amplitude <= '0;
     end else begin
       s2_peak <= is_peak;
-      s2_rise <= rise;
-      s2_span <= span;
-      s2_trial_three <= trial_three;
-      s2_index <= index_last;
+      s2_rising <= rising;
+      s2_span <= span_split;
+      s2_rising_remainder <= rising_remainder;
+      s2_falling_remainder <= falling_remainder;
+      s2_rising_trial <= rising_trial;
+      s2_falling_trial <= falling_trial;
+      s2_index_low <= index_last[11:0];
+      s2_index_high <= index_last[23:12];
+      s2_index_high_less <= index_last[23:12] - 12'd1;
       s2_amplitude <= y_last[16:6];
     end
   end
 
   // INTERPOLATION
-  logic       s3_quotient_high;
-  logic [5:0] s5_quotient_early;
-  logic [7:0] s6_fraction_quotient;
+  logic [6:0] s8_fraction_quotient;
+  logic [7:0] s9_fraction_quotient;
 
   tbs_interp_divider u_interp (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .dividend      (s2_rise),
-    .divisor       (s2_span),
-    .trial_three   (s2_trial_three),
-    .quotient_high  (s3_quotient_high),
-    .quotient_early (s5_quotient_early),
-    .quotient      (s6_fraction_quotient)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .quotient_high     (s2_rising),
+    .span              (s2_span),
+    .rising_remainder  (s2_rising_remainder),
+    .falling_remainder (s2_falling_remainder),
+    .rising_trial      (s2_rising_trial),
+    .falling_trial     (s2_falling_trial),
+    .quotient_early    (s8_fraction_quotient),
+    .quotient          (s9_fraction_quotient)
   );
 
   // STAMP
   // T = 256 i + r - 128, so the stamp is i - 1 + r[7] and the fraction is
-  // r with bit 7 inverted. r[7] is known at s3. The index arrives one high
-  // from the sample counter, so two is taken off.
+  // r with bit 7 inverted. The index arrives one high from the sample
+  // counter, so two is taken off. The high half is decremented a stage
+  // ahead, and the borrow of the low half picks it.
+  logic [12:0] stamp_low;
   logic        s3_peak;
-  logic [23:0] s3_index;
+  logic [23:0] s3_stamp;
   logic [10:0] s3_amplitude;
   logic        s4_peak;
   logic [23:0] s4_stamp;
@@ -120,11 +177,22 @@ module tbs_peak_detector (
   logic        s6_peak;
   logic [23:0] s6_stamp;
   logic [10:0] s6_amplitude;
+  logic        s7_peak;
+  logic [23:0] s7_stamp;
+  logic [10:0] s7_amplitude;
+  logic        s8_peak;
+  logic [23:0] s8_stamp;
+  logic [10:0] s8_amplitude;
+  logic        s9_peak;
+  logic [23:0] s9_stamp;
+  logic [10:0] s9_amplitude;
+
+  assign stamp_low = {1'b0, s2_index_low} - (s2_rising ? 13'd1 : 13'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_peak <= 1'b0;
-      s3_index <= '0;
+      s3_stamp <= '0;
       s3_amplitude <= '0;
       s4_peak <= 1'b0;
       s4_stamp <= '0;
@@ -135,12 +203,21 @@ module tbs_peak_detector (
       s6_peak <= 1'b0;
       s6_stamp <= '0;
       s6_amplitude <= '0;
+      s7_peak <= 1'b0;
+      s7_stamp <= '0;
+      s7_amplitude <= '0;
+      s8_peak <= 1'b0;
+      s8_stamp <= '0;
+      s8_amplitude <= '0;
+      s9_peak <= 1'b0;
+      s9_stamp <= '0;
+      s9_amplitude <= '0;
     end else begin
       s3_peak <= s2_peak;
-      s3_index <= s2_index;
+      s3_stamp <= {stamp_low[12] ? s2_index_high_less : s2_index_high, stamp_low[11:0]};
       s3_amplitude <= s2_amplitude;
       s4_peak <= s3_peak;
-      s4_stamp <= s3_index - 24'd2 + 24'(s3_quotient_high);
+      s4_stamp <= s3_stamp;
       s4_amplitude <= s3_amplitude;
       s5_peak <= s4_peak;
       s5_stamp <= s4_stamp;
@@ -148,14 +225,25 @@ module tbs_peak_detector (
       s6_peak <= s5_peak;
       s6_stamp <= s5_stamp;
       s6_amplitude <= s5_amplitude;
+      s7_peak <= s6_peak;
+      s7_stamp <= s6_stamp;
+      s7_amplitude <= s6_amplitude;
+      s8_peak <= s7_peak;
+      s8_stamp <= s7_stamp;
+      s8_amplitude <= s7_amplitude;
+      s9_peak <= s8_peak;
+      s9_stamp <= s8_stamp;
+      s9_amplitude <= s8_amplitude;
     end
   end
 
   assign peak_found = s2_peak;
-  assign early_stamp = s5_stamp;
-  assign early_fraction = {~s5_quotient_early[5], s5_quotient_early[4:0]};
-  assign peak_valid = s6_peak;
-  assign peak_time = {s6_stamp, ~s6_fraction_quotient[7], s6_fraction_quotient[6:0]};
-  assign peak_amplitude = s6_amplitude;
+  assign early_peak = s3_peak;
+  assign early_stamp = s3_stamp;
+  assign late_peak = s8_peak;
+  assign early_fraction = {~s8_fraction_quotient[6], s8_fraction_quotient[5:0]};
+  assign peak_valid = s9_peak;
+  assign peak_time = {s9_stamp, ~s9_fraction_quotient[7], s9_fraction_quotient[6:0]};
+  assign peak_amplitude = s9_amplitude;
 
 endmodule

@@ -1,204 +1,357 @@
-// Position and speed divider, P then S through one radix-4 restoring step.
+// Position and speed divider, P then S through one carry-save SRT step.
 module tbs_ratio_divider (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        frame_done,          // s7
-  input  logic [31:0] frame_ac,            // AC, below 2^30
-  input  logic [31:0] frame_difference,    // D = 2 AB - AC, |D| below AC
-  input  logic [31:0] speed_constant,      // K in force for the frame, read one edge after s8
-  output logic        position_valid,      // edge 16
-  output logic [15:0] position,
-  output logic        position_saturated,
-  output logic        speed_valid,         // edge 26
-  output logic [15:0] speed,
-  output logic        speed_saturated
+  input  logic        frame_ready,         // s12
+  input  logic [29:0] frame_ac,            // AC
+  input  logic [30:0] frame_difference,    // D = 2 AB - AC, signed, |D| below AC
+  input  logic [31:0] speed_constant,      // K
+  input  logic        speed_capture,       // K is the frame's own if the frame completes
+  output logic        position_valid,      // edge 23
+  output logic        speed_valid,         // edge 32
+  output logic [15:0] result,              // P or S while its valid bit is high
+  output logic        result_saturated
 );
-
-  // The dividend's high part is the first partial remainder, and its low
-  // 16 bits shift out two a step while the quotient bits shift in.
-  typedef struct packed {
-    logic [30:0] remainder;
-    logic [15:0] bits;
-  } divide_t;
-
-  // One radix-4 step: the three trial differences are formed side by side
-  // and the largest non-negative one is kept.
-  function automatic divide_t divide_pair(divide_t state, logic [30:0] divisor_value,
-                                          logic [32:0] triple_value);
-    logic [32:0] widened;
-    logic [32:0] single;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [33:0] minus_one;
-    logic [33:0] minus_two;
-    logic [33:0] minus_three;
-    /* verilator lint_on UNUSEDSIGNAL */
-    divide_t     result;
-    widened = {state.remainder, state.bits[15:14]};
-    single = {2'b00, divisor_value};
-    minus_one = {1'b0, widened} - {1'b0, single};
-    minus_two = {1'b0, widened} - {1'b0, divisor_value, 1'b0};
-    minus_three = {1'b0, widened} - {1'b0, triple_value};
-    result.bits = {state.bits[13:0], 2'b00};
-    result.remainder = widened[30:0];
-    if (!minus_three[33]) begin
-      result.bits[1:0] = 2'd3;
-      result.remainder = minus_three[30:0];
-    end else if (!minus_two[33]) begin
-      result.bits[1:0] = 2'd2;
-      result.remainder = minus_two[30:0];
-    end else if (!minus_one[33]) begin
-      result.bits[1:0] = 2'd1;
-      result.remainder = minus_one[30:0];
-    end
-    return result;
-  endfunction
 
   // SEQUENCE
   // Edge numbers count from the edge that loads the confirming sample of
   // stripe C3 into the input register. Frames are at least 36 edges apart,
-  // so one division pair is in flight at a time. P steps at edges 9 to 16
-  // and S at edges 19 to 26, and each quotient is read from s9_state in the
-  // cycle after its last step.
-  logic [4:0] edge_number;
-  logic       first_step;             // the step reads s8_state
-  logic       next_step;              // the step reads s9_state
+  // so one division pair is in flight at a time. The operands are scaled at
+  // edge 13 and loaded at 14, P steps at edges 15 to 22 and is corrected at
+  // 23, where S is loaded, and S steps at 24 to 31 and is corrected at 32.
+  // The controls are decoded from the count, not registered, so that no
+  // single flop drives a whole residual.
+  logic [5:0] edge_number;
+  logic       load_position;          // the residual takes P's dividend at the coming edge
+  logic       load_speed;             // the residual takes S's dividend at the coming edge
+  logic       stepping;               // the residual takes two steps at the coming edge
+  logic       speed_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_number <= '0;
-      first_step <= 1'b0;
-      next_step <= 1'b0;
-    end else begin
-      if (frame_done) begin
-        edge_number <= 5'd8;
-      end else if (edge_number != 5'd0) begin
-        edge_number <= edge_number == 5'd25 ? 5'd0 : edge_number + 5'd1;
-      end
-      first_step <= frame_done | (edge_number == 5'd17);
-      next_step <= (edge_number >= 5'd8 && edge_number <= 5'd14) || (edge_number >= 5'd18 && edge_number <= 5'd24);
+    end else if (frame_ready) begin
+      edge_number <= 6'd13;
+    end else if (edge_number != 6'd0) begin
+      edge_number <= edge_number == 6'd31 ? 6'd0 : edge_number + 6'd1;
     end
   end
 
-  // POSITION OPERANDS
-  // For D >= 0 the dividend is W = 2^16 D + AC and q = floor(W / 2AC). For
-  // D < 0 the dividend is -W, one divisor less, which gives q - 1, so the
-  // bit-inverted quotient is -q. A negative -W means q = 0.
-  logic        difference_negative;
-  logic        ac_low_zero;
-  logic [32:0] difference_wide;
-  logic [32:0] ac_high_wide;
-  logic [32:0] high_sum;              // D + AC[31:16]
-  logic [32:0] high_sum_less_one;     // D + AC[31:16] - 1
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] operand_high;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] operand_low;
+  assign load_position = edge_number == 6'd13;
+  assign load_speed = edge_number == 6'd22;
+  assign stepping = (edge_number >= 6'd14 && edge_number <= 6'd21) || (edge_number >= 6'd23 && edge_number <= 6'd30);
+  assign speed_phase = edge_number >= 6'd23;
 
-  assign difference_negative = frame_difference[31];
-  assign ac_low_zero = frame_ac[15:0] == 16'd0;
-  assign difference_wide = {frame_difference[31], frame_difference};
-  assign ac_high_wide = {17'd0, frame_ac[31:16]};
-  assign high_sum = difference_wide + ac_high_wide;
-
-  // The high part of -W is -(D + AC[31:16]) when AC[15:0] is zero and one
-  // less otherwise. Both are inversions of a sum formed beside high_sum
-  // (adding all ones in a carry-save row), so no increment follows an adder.
-  assign high_sum_less_one = (difference_wide ~^ ac_high_wide) + {difference_wide[31:0] | ac_high_wide[31:0], 1'b0};
+  // SCALING
+  // Both divisors are normalized to [2^30, 2^31) and the dividends shifted
+  // with them, which leaves the quotients unchanged. The shift puts the
+  // leading one of AC at bit 29, first by whole bytes at s13 and then by the
+  // remaining 0 to 7 bits as the residual is loaded. P divides by 2 AC and
+  // S by AC, so both share the normalized divisor 2^(shift + 1) AC. The s13
+  // registers load at every edge, because only the load cycle reads them.
+  logic [1:0]  coarse;
+  logic [1:0]  s13_coarse;
+  logic [29:0] s13_ac;
+  logic [30:0] s13_difference;
+  logic        s13_negative;
 
   always_comb begin
-    if (!difference_negative) begin
-      operand_high = high_sum;
-    end else if (ac_low_zero) begin
-      operand_high = ~high_sum_less_one;
+    if (frame_ac[29:22] != 8'd0) begin
+      coarse = 2'd0;
+    end else if (frame_ac[21:14] != 8'd0) begin
+      coarse = 2'd1;
+    end else if (frame_ac[13:6] != 8'd0) begin
+      coarse = 2'd2;
     end else begin
-      operand_high = ~high_sum;
+      coarse = 2'd3;
     end
   end
-
-  assign operand_low = difference_negative ? 16'(~frame_ac[15:0] + 16'd1) : frame_ac[15:0];
-
-  // S8
-  // K replaces the operands once the first P step has read them. The
-  // divisor halves to AC at edge 16, after the last P step.
-  divide_t     s8_state;
-  logic [30:0] s8_divisor;
-  logic [32:0] s8_triple;              // three divisors
-  logic        s8_negative;
-  logic        s8_zero;
-  logic        speed_overflow;        // K / AC reaches 2^16
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s8_state <= '0;
-      s8_divisor <= '0;
-      s8_triple <= '0;
-      s8_negative <= 1'b0;
-      s8_zero <= 1'b0;
+      s13_coarse <= '0;
+      s13_ac <= '0;
+      s13_difference <= '0;
+      s13_negative <= 1'b0;
+    end else begin
+      s13_coarse <= coarse;
+      s13_ac <= frame_ac << {coarse, 3'b000};
+      s13_difference <= frame_difference << {coarse, 3'b000};
+      if (frame_ready) begin
+        s13_negative <= frame_difference[30];
+      end
+    end
+  end
+
+  logic [2:0] fine;
+
+  always_comb begin
+    fine = 3'd7;
+    for (int bit_index = 22; bit_index <= 29; bit_index++) begin
+      if (s13_ac[bit_index]) begin
+        fine = 3'(29 - bit_index);
+      end
+    end
+  end
+
+  // K is taken while the C3 peak is at s8, the edge at which the frame's K
+  // is in force, and scaled in place as the position residual is loaded.
+  logic [46:0] speed_dividend;
+  logic        speed_overflow;         // K / AC reaches 2^16
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      speed_dividend <= '0;
       speed_overflow <= 1'b0;
     end else begin
-      if (frame_done) begin
-        s8_state <= {operand_high[30:0], operand_low};
-        s8_divisor <= {frame_ac[29:0], 1'b0};
-        s8_triple <= 33'({frame_ac[29:0], 2'b00}) + 33'({frame_ac[29:0], 1'b0});
-        s8_negative <= difference_negative;
-        s8_zero <= difference_negative & operand_high[32];
-      end else if (edge_number == 5'd8) begin
-        s8_state <= {15'd0, speed_constant};
+      if (speed_capture) begin
+        speed_dividend <= {15'd0, speed_constant};
+      end else if (load_position) begin
+        speed_dividend <= speed_dividend << {s13_coarse, fine};
       end
-      if (edge_number == 5'd16) begin
-        s8_divisor <= {1'b0, s8_divisor[30:1]};
-        s8_triple <= {1'b0, s8_triple[32:1]};
-      end
-      if (edge_number == 5'd17) begin
-        speed_overflow <= s8_divisor[30:16] == 15'd0 && s8_state.remainder[15:0] >= s8_divisor[15:0];
+      if (frame_ready) begin
+        speed_overflow <= {14'd0, speed_dividend[31:16]} >= frame_ac;
       end
     end
   end
 
-  // S9
-  // One step serves all sixteen steps. Between divisions the step input is
-  // forced to zero, so the registers settle at zero and stop toggling, and
-  // no hold enable sits in the step's path.
-  divide_t step_input;
-  divide_t step_next;
-  divide_t s9_state;
-  logic    s16_position_valid;
-  logic    s16_speed_valid;
+  // DIVIDENDS
+  // P's dividend is 2^16 D + AC for D >= 0. For D < 0 it is 2^16 |D| - AC,
+  // one divisor less, which gives q - 1, so the inverted quotient is -q.
+  // The dividend is loaded as a carry-save pair with 16 fraction bits.
+  // Inverting D and AC leaves two ones to add (2^16 and 1), which a
+  // carry-save row takes with the two vectors.
+  logic [29:0] scaled_ac;
+  logic [30:0] scaled_difference;
+  logic [48:0] position_x;
+  logic [48:0] position_y;
+  logic [48:0] position_z;
+  logic [48:0] position_sum;
+  logic [48:0] position_carry;
+  logic [48:0] initial_sum;
+  logic [48:0] initial_carry;
 
-  assign step_input = ({47{first_step}} & s8_state) | ({47{next_step}} & s9_state);
-  assign step_next = divide_pair(step_input, s8_divisor, s8_triple);
+  assign scaled_ac = s13_ac << fine;
+  assign scaled_difference = s13_difference << fine;
+  assign position_x = {{2{scaled_difference[30] ^ s13_negative}}, scaled_difference ^ {31{s13_negative}}, 16'd0};
+  assign position_y = {19'd0, scaled_ac} ^ {49{s13_negative}};
+  assign position_z = s13_negative ? 49'h10001 : 49'd0;
+  assign position_sum = position_x ^ position_y ^ position_z;
+  assign position_carry = {position_x[47:0] & position_y[47:0] | position_x[47:0] & position_z[47:0]
+                           | position_y[47:0] & position_z[47:0], 1'b0};
+
+  always_comb begin
+    if (load_position) begin
+      initial_sum = position_sum;
+      initial_carry = position_carry;
+    end else if (load_speed) begin
+      initial_sum = {1'b0, speed_dividend, 1'b0};
+      initial_carry = '0;
+    end else begin
+      initial_sum = '0;
+      initial_carry = '0;
+    end
+  end
+
+  // SRT STEPS
+  // Radix 2 with digits -1, 0 and 1 on a carry-save residual w, |w| <= d.
+  // The digit comes from the top four bits of each vector of 2w, which
+  // give 2w to within 1/2 of d's scale:
+  //   estimate >= 0        digit  1
+  //   estimate = -1/2      digit  0
+  //   estimate <= -1       digit -1
+  // Two steps are taken an edge. The second estimate is formed for all
+  // three first digits beside the first, from the top bits alone, and the
+  // first digit picks one. The quotient is kept as Q and Q - 1, so no digit
+  // needs a carry. The dividend's fraction bits enter one a step below the
+  // residual.
+  typedef struct packed {
+    logic [32:0] residual_sum;
+    logic [32:0] residual_carry;
+    logic [16:0] quotient;
+    logic [16:0] quotient_less;         // quotient - 1
+  } divide_t;
+
+  // {plus, minus} of an estimate
+  function automatic logic [1:0] digit(logic [3:0] estimate);
+    return {~estimate[3], estimate[3] & (estimate != 4'b1111)};
+  endfunction
+
+  // The multiple of d that a digit subtracts, in 34 bits
+  function automatic logic [33:0] multiple(logic [1:0] digit_value, logic [30:0] divisor);
+    return ({3'b000, divisor} ^ {34{digit_value[1]}}) & {34{digit_value[1] | digit_value[0]}};
+  endfunction
+
+  // {Q, Q - 1} after one more digit
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [33:0] append_digit(logic [16:0] quotient_value, logic [16:0] quotient_less_value,
+                                               logic [1:0] digit_value);
+    if (digit_value[1]) begin
+      return {quotient_value[15:0], 1'b1, quotient_value[15:0], 1'b0};
+    end
+    if (digit_value[0]) begin
+      return {quotient_less_value[15:0], 1'b1, quotient_less_value[15:0], 1'b0};
+    end
+    return {quotient_value[15:0], 1'b0, quotient_less_value[15:0], 1'b1};
+  endfunction
+
+  // The second estimate after a first step with the given multiple, from
+  // bits 33:28 of the doubled vectors
+  function automatic logic [3:0] next_estimate(logic [5:0] sum_top, logic [5:0] carry_top,
+                                               logic [5:0] multiple_top);
+    logic [5:0] partial_sum;
+    logic [5:0] partial_carry;
+    partial_sum = sum_top ^ carry_top ^ multiple_top;
+    partial_carry = sum_top & carry_top | sum_top & multiple_top | carry_top & multiple_top;
+    return partial_sum[4:1] + partial_carry[3:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic divide_t divide_pair(divide_t state, logic [1:0] sum_in, logic [1:0] carry_in,
+                                          logic [30:0] divisor);
+    logic [33:0] sum_doubled;
+    logic [33:0] carry_doubled;
+    logic [1:0]  first_digit;
+    logic [1:0]  second_digit;
+    logic [1:0]  plus_next;
+    logic [1:0]  zero_next;
+    logic [1:0]  minus_next;
+    logic [33:0] first_multiple;
+    logic [33:0] second_multiple;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] subtracted;
+    logic [33:0] added;
+    logic [33:0] middle_sum;
+    logic [33:0] middle_carry;
+    logic [33:0] next_sum;
+    logic [33:0] next_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [33:0] middle_sum_doubled;
+    logic [33:0] middle_carry_doubled;
+    logic [33:0] middle_quotient;
+    divide_t     next;
+    sum_doubled = {state.residual_sum, sum_in[1]};
+    carry_doubled = {state.residual_carry, carry_in[1]};
+    subtracted = multiple(2'b10, divisor);
+    added = multiple(2'b01, divisor);
+    first_digit = digit(sum_doubled[33:30] + carry_doubled[33:30]);
+    plus_next = digit(next_estimate(sum_doubled[33:28], carry_doubled[33:28], subtracted[33:28]));
+    zero_next = digit(next_estimate(sum_doubled[33:28], carry_doubled[33:28], 6'd0));
+    minus_next = digit(next_estimate(sum_doubled[33:28], carry_doubled[33:28], added[33:28]));
+    if (first_digit[1]) begin
+      second_digit = plus_next;
+    end else if (first_digit[0]) begin
+      second_digit = minus_next;
+    end else begin
+      second_digit = zero_next;
+    end
+    first_multiple = multiple(first_digit, divisor);
+    middle_sum = sum_doubled ^ carry_doubled ^ first_multiple;
+    middle_carry = {sum_doubled[32:0] & carry_doubled[32:0] | sum_doubled[32:0] & first_multiple[32:0]
+                    | carry_doubled[32:0] & first_multiple[32:0], first_digit[1]};
+    middle_sum_doubled = {middle_sum[32:0], sum_in[0]};
+    middle_carry_doubled = {middle_carry[32:0], carry_in[0]};
+    second_multiple = multiple(second_digit, divisor);
+    next_sum = middle_sum_doubled ^ middle_carry_doubled ^ second_multiple;
+    next_carry = {middle_sum_doubled[32:0] & middle_carry_doubled[32:0]
+                  | middle_sum_doubled[32:0] & second_multiple[32:0]
+                  | middle_carry_doubled[32:0] & second_multiple[32:0], second_digit[1]};
+    next.residual_sum = next_sum[32:0];
+    next.residual_carry = next_carry[32:0];
+    middle_quotient = append_digit(state.quotient, state.quotient_less, first_digit);
+    {next.quotient, next.quotient_less} = append_digit(middle_quotient[33:17], middle_quotient[16:0],
+                                                       second_digit);
+    return next;
+  endfunction
+
+  // S14
+  // The residual registers take two steps an edge, or the next dividend.
+  // Between divisions they load zero and stay still.
+  divide_t     s14_state;
+  logic [15:0] s14_fraction_sum;
+  logic [15:0] s14_fraction_carry;
+  logic [30:0] s14_divisor;
+  divide_t     step_pair;
+
+  assign step_pair = divide_pair(s14_state, s14_fraction_sum[15:14], s14_fraction_carry[15:14], s14_divisor);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s9_state <= '0;
-      s16_position_valid <= 1'b0;
-      s16_speed_valid <= 1'b0;
+      s14_state <= '0;
+      s14_fraction_sum <= '0;
+      s14_fraction_carry <= '0;
+      s14_divisor <= '0;
     end else begin
-      s9_state <= step_next;
-      s16_position_valid <= edge_number == 5'd15;
-      s16_speed_valid <= edge_number == 5'd25;
+      if (stepping) begin
+        s14_state <= step_pair;
+        s14_fraction_sum <= {s14_fraction_sum[13:0], 2'b00};
+        s14_fraction_carry <= {s14_fraction_carry[13:0], 2'b00};
+      end else begin
+        s14_state.residual_sum <= initial_sum[48:16];
+        s14_state.residual_carry <= initial_carry[48:16];
+        s14_state.quotient <= '0;
+        s14_state.quotient_less <= '1;
+        s14_fraction_sum <= initial_sum[15:0];
+        s14_fraction_carry <= initial_carry[15:0];
+      end
+      if (load_position) begin
+        s14_divisor <= {scaled_ac, 1'b0};
+      end
     end
   end
+
+  // CORRECTION
+  // The last residual lies in [-d, d). A negative one means the quotient
+  // is one too high, so Q - 1 is taken. Both results are formed ahead and
+  // the sign of the residual picks one.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] residual;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] from_quotient;
+  logic [16:0] from_quotient_less;
+
+  // {saturated, word} of a quotient
+  function automatic logic [16:0] result_word(logic [16:0] quotient_value, logic speed_word,
+                                              logic negative, logic overflow);
+    logic [16:0] signed_value;
+    logic        saturated;
+    signed_value = negative ? ~quotient_value : quotient_value;
+    saturated = signed_value[16] ^ signed_value[15];
+    if (speed_word) begin
+      return overflow ? 17'h1FFFF : {1'b0, quotient_value[15:0]};
+    end
+    if (saturated) begin
+      return {1'b1, signed_value[16] ? 16'h8000 : 16'h7FFF};
+    end
+    return {1'b0, signed_value[15:0]};
+  endfunction
+
+  assign residual = s14_state.residual_sum + s14_state.residual_carry;
+  assign from_quotient = result_word(s14_state.quotient, speed_phase, s13_negative, speed_overflow);
+  assign from_quotient_less = result_word(s14_state.quotient_less, speed_phase, s13_negative, speed_overflow);
 
   // RESULTS
-  logic [15:0] quotient;
+  logic [16:0] s23_result;              // P at edge 23, S at edge 32
+  logic        s23_position_valid;
+  logic        s32_speed_valid;
 
-  assign quotient = s9_state.bits;
-
-  always_comb begin
-    if (s8_zero) begin
-      position = 16'd0;
-    end else if (quotient[15]) begin
-      position = s8_negative ? 16'h8000 : 16'h7FFF;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s23_result <= '0;
+      s23_position_valid <= 1'b0;
+      s32_speed_valid <= 1'b0;
     end else begin
-      position = s8_negative ? ~quotient : quotient;
+      if (edge_number == 6'd22 || edge_number == 6'd31) begin
+        s23_result <= residual[32] ? from_quotient_less : from_quotient;
+      end
+      s23_position_valid <= edge_number == 6'd22;
+      s32_speed_valid <= edge_number == 6'd31;
     end
   end
 
-  assign position_valid = s16_position_valid;
-  assign position_saturated = ~s8_zero & quotient[15];
-  assign speed_valid = s16_speed_valid;
-  assign speed = speed_overflow ? 16'hFFFF : quotient;
-  assign speed_saturated = speed_overflow;
+  assign position_valid = s23_position_valid;
+  assign speed_valid = s32_speed_valid;
+  assign result = s23_result[15:0];
+  assign result_saturated = s23_result[16];
 
 endmodule
