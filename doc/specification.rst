@@ -53,19 +53,22 @@ Each of the four channels has its own copy of every unit below.
   partial sums advance once per taken sample behind a clock gate that a taken
   sample enables, and the coefficient registers sit behind a second gate that a
   coefficient load enables, so neither group has an enable multiplexer.
-* **Peak detector and interpolation.** The peak test, a, b and the first
-  division trial in one stage, then r = floor(256 a / (a + b)) in four stages of
-  two quotient bits.
+* **Peak detector and interpolation.** The peak test and the first quotient bit
+  (y[n+1] against y[n-1]) in one stage, then r = floor(256 a / (a + b)) as a
+  restoring division of one quotient bit a stage. Every 20-bit trial difference
+  is split into halves, and the low half of the next row's trial is formed a
+  stage ahead for both outcomes of the row before.
 * **Burst framer.** Groups peaks into bursts by the gap setting, classifies them
   A, B, C and D by their stripe counts (5, 5, 4, 4), keeps the sums of the stripe
   times and the pulse-shift metrics, and completes a frame at the fourth C
-  stripe. A saturating idle counter ends an open frame after 65536 samples
-  without a peak.
-* **Ratio divider.** One radix-4 non-restoring divider computes the position P,
-  then the speed S from the same frame, 16 quotient bits each at two bits a
-  cycle. The operand stage folds the rounding into the dividend and decides sign
-  and saturation, so the last digit goes straight from the divider's register
-  into the report lane without a correction stage.
+  stripe. The gap test runs on the peak's stamp before its fraction is known,
+  and the sums advance in three chunks a stage apart. A saturating idle counter
+  ends an open frame after 65536 samples without a peak.
+* **Ratio divider.** One radix-2 SRT divider with a carry-save residual computes
+  the position P, then the speed S from the same frame, 16 quotient bits each at
+  two bits a cycle. AC is normalized first, so both divisors lie in [2^30,
+  2^31). The rounding is folded into the dividend, and a correction stage takes
+  Q or Q - 1 by the sign of the last residual and saturates the word.
 * **LPOS detector.** A four-state Viterbi decoder with register exchange, run
   once per frame on the two clipped pulse-shift metrics, and a 36-bit window
   that reports the word at its sync pattern.
@@ -120,22 +123,27 @@ Edge  Stage                                                     Registers
 ===== ========================================================= =====================
 0     input register                                            ``s0_``
 1     filter products and partial-sum add                       ``s1_``
-2     peak test, a, b, first division trial                     ``s2_``
-3-6   interpolation, 2 quotient bits a stage                    ``s3_`` to ``s6_``
-7     peak time, burst state, sums, AB and AC                   ``s7_``
-8     ratio operands: 2 AB - AC, magnitude, sign, saturation    ``s8_``
-9-16  ratio divider, one radix-4 step used 8 times              ``s9_``, ``s16_``
-17    position word into the report lane                        lane
+2     peak test, fraction bit 7, low halves of the first rows   ``s2_``
+3     fraction bit 6, stamp                                     ``s3_``
+4-9   fraction bits 5 to 0, one a stage; gap test at 4 to 6     ``s4_`` to ``s9_``
+10    burst state, bits 8:0 of the sums                         ``s10_``
+11    bits 19:9 of the sums                                     ``s11_``
+12    bits 30:20 of the sums, AC and D complete                 ``s12_``
+13    AC normalized by whole bytes                              ``s13_``
+14    remaining shift, dividend loaded as a carry-save pair     ``s14_``
+15-22 ratio divider, two SRT digits a step, 8 steps             ``s14_``
+23    quotient corrected, position word saturated               ``s23_``
+24    position word into the report lane                        lane
 ===== ========================================================= =====================
 
-The latency is 17 cycles, 7 below the target. The last quotient digit is
-registered before the word is formed, because a divider step and the report
-mux together do not fit one cycle. The filter stage cannot be split,
-because the transposed loop closes one product and one add per cycle, and its
-depth (one 6 x 8 product and an 18-bit add, about 4 to 4.6 ns at the slow
-corner) sets the cut. Every other stage is cut to about the same depth, which is
-what the stage-balance target asks: every internal stage of the pipeline within
-0.8 ns of the worst stage's setup slack in the routed database.
+The latency is 24 cycles, the target itself. No stage after the filter forms a
+sum wider than 12 bits, because synthesis maps every adder that is off its own
+critical path as a ripple chain, which placement then stretches. Only carries
+are formed wider, for the gap compare at edge 6 and the sign of the last
+residual at edge 23. The filter stage cannot be split, because the transposed
+loop closes one product and one add per cycle. The stage-balance target asks
+every internal stage of the pipeline to lie within 0.8 ns of the worst stage's
+setup slack in the routed database.
 
 Memories
 --------

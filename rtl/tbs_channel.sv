@@ -250,7 +250,7 @@ module tbs_channel #(
   // K is taken while the C3 peak is at s8, when the framer already knows
   // whether that peak can complete the frame.
   logic        s23_position_valid;
-  logic        s32_speed_valid;
+  logic        speed_valid;
   logic [15:0] s23_result;
   logic        s23_result_saturated;
 
@@ -263,7 +263,7 @@ module tbs_channel #(
     .speed_constant   (active_k),
     .speed_capture    (s8_late_peak & frame_closing),
     .position_valid   (s23_position_valid),
-    .speed_valid      (s32_speed_valid),
+    .speed_valid      (speed_valid),
     .result           (s23_result),
     .result_saturated (s23_result_saturated)
   );
@@ -312,7 +312,7 @@ module tbs_channel #(
     .position_valid     (s23_position_valid),
     .position           (s23_result),
     .position_saturated (s23_result_saturated),
-    .speed_valid        (s32_speed_valid),
+    .speed_valid        (speed_valid),
     .speed              (s23_result),
     .speed_saturated    (s23_result_saturated),
     .lpos_valid         (lpos_valid),

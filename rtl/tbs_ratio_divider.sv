@@ -333,24 +333,24 @@ module tbs_ratio_divider (
   // RESULTS
   logic [16:0] s23_result;              // P at edge 23, S at edge 32
   logic        s23_position_valid;
-  logic        s32_speed_valid;
+  logic        speed_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s23_result <= '0;
       s23_position_valid <= 1'b0;
-      s32_speed_valid <= 1'b0;
+      speed_done <= 1'b0;
     end else begin
       if (edge_number == 6'd22 || edge_number == 6'd31) begin
         s23_result <= residual[32] ? from_quotient_less : from_quotient;
       end
       s23_position_valid <= edge_number == 6'd22;
-      s32_speed_valid <= edge_number == 6'd31;
+      speed_done <= edge_number == 6'd31;
     end
   end
 
   assign position_valid = s23_position_valid;
-  assign speed_valid = s32_speed_valid;
+  assign speed_valid = speed_done;
   assign result = s23_result[15:0];
   assign result_saturated = s23_result[16];
 
