@@ -331,9 +331,10 @@ def exact_setup(builder, channel, threshold, gap, k):
 @run
 def arithmetic(taps):
     slow_end = 1650 + 184000 + 300
-    lines = slow_end + 300
+    tail = slow_end + 1000
+    lines = tail + 2000
     builder = Builder("arithmetic", lines, seed=5, taps=taps)
-    stream_lines(builder, range(4), 0, slow_end)
+    stream_lines(builder, range(4), 0, tail + 1300)
     streams = [builder.stream(channel, noise=0) for channel in range(4)]
     builder.send_all(1, shape_words(9, [10]))
 
@@ -386,11 +387,25 @@ def arithmetic(taps):
         streams[3].spike(t0 + 160000 + 8000 * i, "sym")
     exact_setup(builder, 3, threshold=600, gap=16, k=163840000 * 25 + 12345)
 
+    # every channel: a B burst exactly one gap after A4 with equal fractions,
+    # which starts a new burst, and two frames with AC odd whose dividends lie
+    # one unit above and one below a multiple of 2 AC (D = 3 and D = -3).
+    # Channel 3 first takes the gap back to 11 and a D burst after its slow
+    # frame.
+    builder.send_all(slow_end - 5000, [write_word(channel_address(3, 0x02), 11), commit_word(3, slow_end + 200)])
+    for i in range(4):
+        streams[3].spike(slow_end + 500 + 10 * i, "sym")
+    for channel in range(4):
+        t0 = 20000 if channel < 3 else tail
+        t0 = st.exact_frame(streams[channel], t0, 10, 51, 128)
+        t0 = st.exact_frame(streams[channel], t0, 10, 96, 192, {"B0": "late", "C0": "early"})
+        st.exact_frame(streams[channel], t0, 10, 96, 192, {"B0": "early", "C0": "late"})
+
     builder.send(6000, history_word(1, 0, 120))
     builder.send(6000, history_word(0, 0, 40))
-    builder.pause(slow_end + 50)
+    builder.pause(tail + 1500)
     for channel in range(4):
-        read_channel(builder, slow_end + 50, channel, (0x23, 0x24, 0x25))
+        read_channel(builder, tail + 1500, channel, (0x23, 0x24, 0x25))
     builder.drain_point()
     return builder
 
@@ -400,7 +415,7 @@ def arithmetic(taps):
 @run
 def frame_errors(taps):
     long_gap = 65536
-    lines = 1500 + 4000 + long_gap + 6000
+    lines = 1500 + 4000 + long_gap + 41000
     builder = Builder("frame_errors", lines, seed=6, taps=taps)
     stream_lines(builder, range(4), 0, lines - 300)
     streams = [builder.stream(channel, noise=0) for channel in range(4)]
@@ -418,6 +433,17 @@ def frame_errors(taps):
                 stream.spike(t0 + 50 * burst + 8 * i, "sym")
         return t0 + 200
 
+    def coded_frame(stream, t0, code, counts=(5, 5, 4, 4)):
+        # a frame whose stripes 1 and 3 of A and B move one sample by the code
+        # bits, which gives pulse-shift metrics of +-16 after clipping
+        for burst, count in enumerate(counts):
+            for i in range(count):
+                move = 0
+                if burst < 2 and i in (1, 3):
+                    move = 1 if code[burst] else -1
+                stream.spike(t0 + 50 * burst + 8 * i + move, "sym")
+        return t0 + 200
+
     # channel 1: a bad count in every state, and a frame error that waits behind a speed word
     t0 = lead(streams[1], 1500)
     plans = [(5, 5, 4, 4), (4, 5, 4, 4), (5, 5, 4, 4), (5, 5, 4, 4), (5, 6, 4, 4), (5, 5, 4, 4),
@@ -425,7 +451,7 @@ def frame_errors(taps):
              (5, 5, 4, 4), (5, 5, 4, 5), (5, 5, 4, 4), (5, 5, 4, 4), (5, 5, 4, 4)]
     for counts in plans:
         t0 = frame(streams[1], t0, counts)
-    # C with five stripes: the frame completes at C3, and the next peak 18
+    # C with five stripes: the frame completes at C3, and the next peak 22
     # samples after C3 closes C as an error due at the same edge as the speed word
     for i in range(5):
         streams[1].spike(t0 + 8 * i, "sym")
@@ -433,7 +459,7 @@ def frame_errors(taps):
     for i in range(5):
         streams[1].spike(t0 + 100 + 8 * i, "sym")
     for i in range(4):
-        streams[1].spike(t0 + 100 + 24 + 18 + 8 * i, "sym")
+        streams[1].spike(t0 + 100 + 24 + 22 + 8 * i, "sym")
     t0 += 200
     for _ in range(4):
         t0 = frame(streams[1], t0)
@@ -462,6 +488,29 @@ def frame_errors(taps):
     t0 = lead(stream, 1516 + long_gap + 3000)
     for _ in range(5):
         t0 = frame(stream, t0)
+
+    # every channel: a frame error while the LPOS detector still works on the
+    # frame before it. Coded frames bring the detector to its reports. Then a
+    # gap of 3 lands between the confirming samples of C3 and C4, so C4 two
+    # samples after C3 continues C and D0 three samples later closes it with
+    # five stripes. D0 is confirmed five samples after C3. The gap goes back,
+    # and coded frames after a lead-in show that the detector restarted.
+    _, coded = st.lpos_bits(0x2345, 5)
+    for channel in range(4):
+        stream = streams[channel]
+        gap = 10 if channel == 1 else 12
+        t0 = lead(stream, 6500 if channel == 1 else 72000)
+        for number in range(60):
+            t0 = coded_frame(stream, t0, coded[number])
+        coded_frame(stream, t0, coded[60], counts=(5, 5, 3, 0))
+        for offset in (124, 126, 129):
+            stream.spike(t0 + offset, "sym")
+        builder.send_all(t0 - 2000, [write_word(channel_address(channel, 0x02), 3), commit_word(channel, t0 + 127)])
+        builder.send_all(t0 + 300, [write_word(channel_address(channel, 0x02), gap),
+                                    commit_word(channel, t0 + 600)])
+        t0 = lead(stream, t0 + 800)
+        for number in range(61, 171):
+            t0 = coded_frame(stream, t0, coded[number])
 
     for channel in range(4):
         exact_setup(builder, channel, threshold=600, gap=10 if channel == 1 else 12, k=100 * 4 * 256 * 100)
