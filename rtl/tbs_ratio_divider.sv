@@ -47,8 +47,9 @@ module tbs_ratio_divider (
   // with them, which leaves the quotients unchanged. The shift puts the
   // leading one of AC at bit 29, first by whole bytes at s13 and then by the
   // remaining 0 to 7 bits as the residual is loaded. P divides by 2 AC and
-  // S by AC, so both share the normalized divisor 2^(shift + 1) AC. The s13
-  // registers load at every edge, because only the load cycle reads them.
+  // S by AC, so both share the normalized divisor 2^(shift + 1) AC. The
+  // shifted operands load at every edge, because only the load cycle reads
+  // them. The sign of D is held for the correction.
   logic [1:0]  coarse;
   logic [1:0]  s13_coarse;
   logic [29:0] s13_ac;
