@@ -45,9 +45,11 @@ Channel datapath
 
 Each of the four channels has its own copy of every unit below.
 
-* **Input register.** Registers sample and valid at the notch corner, and keeps
-  the 24-bit sample counter. Its outputs reach every filter tap, so it is cloned
-  from placed timing until no copy drives more than 20 loads.
+* **Input register.** Registers sample and valid at the notch corner. The
+  servo pins feed this register and nothing else, so the 24-bit sample counter
+  and the commit timer work from the registered valid bit. The sample reaches
+  every filter tap, so the register is cloned from placed timing until no copy
+  drives more than 20 loads.
 * **Matched filter.** Transposed form with ``TAPS`` taps, 6-bit signed
   coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). The
   partial sums advance once per taken sample behind a clock gate that a taken
@@ -97,13 +99,17 @@ Settings and commits
 ~~~~~~~~~~~~~~~~~~~~
 
 Every setting reaches the datapath at a known sample, whatever the crossing
-delay, because it is applied by a commit that names the sample index. The input
-side (enable and coefficients) switches at the edge that loads the landing
-sample. The threshold, the gap and K each switch at the edge where the landing
-sample's data first reaches the stage that uses them (the peak test, the burst
-framer and the ratio operands), so each stage sees exactly the settings in
-force for the samples that it handles, also when ``servo_valid`` has gaps. The
-pending bit holds off any further change until the last copy has switched.
+delay, because it is applied by a commit that names the sample index. The
+coefficients load at the edge after which the landing sample is the next valid
+sample to enter the input register, so they are in place however long
+``servo_valid`` stays low before it, and no taken sample sees them earlier. The
+landing sample itself is taken by the shadow enable, and the active enable
+switches at the next edge. The threshold, the gap and K each switch at the edge
+where the landing sample's data first reaches the stage that uses them (the
+peak test, the burst framer and the ratio operands), so each stage sees exactly
+the settings in force for the samples that it handles, also when
+``servo_valid`` has gaps. The pending bit holds off any further change until
+the last copy has switched.
 
 Position pipeline and latency
 -----------------------------

@@ -441,11 +441,15 @@ fail on a planted fault, and the faults are kept as the sign-off's
 ``[[fault]]`` entries, so every full sign-off run repeats them.
 
 * ``tests/formal/run.sh`` (``make formal``) checks the commit timer with
-  SymbiYosys against a reference of the landing rule: from any start index and
-  any commit index, a commit lands exactly at its sample, or at the next valid
-  sample when its index has passed, across the 24-bit wrap. It is a bounded
-  check of 40 cycles, with cover traces that reach a late commit and a commit
-  that lands after the wrap. An unwrapped comparison
+  SymbiYosys against a reference of the landing rule, fed with the registered
+  valid bit and the sample count as the channel gives them. From any start
+  index and any commit index, across the 24-bit wrap, the coefficients load at
+  exactly the edge after which the landing sample is the next valid sample, the
+  landing strobe marks that sample in the input register, and the late flag
+  and the pending window follow. The landing sample is the named one, or the
+  next valid sample when its index has passed. It is a bounded check of 40
+  cycles, with cover traces that reach a late commit and a commit that lands
+  after the wrap. An unwrapped comparison
   (``tests/faults/unwrapped_commit_compare.patch``) fails it at step 2.
 * ``tests/fourstate/run.sh`` (``make four-state``) runs the RTL in Icarus with
   four-state values and the kit's cell and SRAM models, releases both resets

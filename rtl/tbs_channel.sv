@@ -73,27 +73,32 @@ module tbs_channel #(
   end
 
   // SAMPLE COUNTER
-  // The valid pin only selects the incremented count, so it never enters the
-  // carry chain. The count is the index of the next valid sample at the pins,
-  // which is one above the index of a valid s0 sample.
+  // The count is the index of the s0 sample, or of the next valid sample
+  // while s0 is empty, so it advances on the registered valid bit alone.
+  logic [23:0] sample_next;
+
+  assign sample_next = sample_count + 24'd1;
+
   always_ff @(posedge clk_servo or negedge rst_servo_n) begin
     if (!rst_servo_n) begin
       sample_count <= '0;
-    end else if (valid_in) begin
-      sample_count <= sample_count + 24'd1;
+    end else if (s0_valid) begin
+      sample_count <= sample_next;
     end
   end
 
   // COMMIT
+  logic load;
   logic land;
 
   tbs_commit_timer u_commit (
     .clk            (clk_servo),
     .rst_n          (rst_servo_n),
-    .sample_valid   (valid_in),
+    .sample_valid   (s0_valid),
     .sample_index   (sample_count),
     .commit_request (commit_request),
     .commit_index   (commit_index),
+    .load           (load),
     .land           (land),
     .late_event     (late_event),
     .pending        (commit_pending)
@@ -108,11 +113,16 @@ module tbs_channel #(
   end
 
   // ACTIVE SETTINGS
-  // Each copy switches where its stage starts on the landing sample: enable
-  // and coefficients at the landing edge, the threshold one edge later (peak
-  // test), the gap five (gap test) and K eight (speed operands). K is copied
-  // at the last edge of the pending window, before a new shadow write lands.
-  logic [7:0] land_delay;
+  // The coefficients load on the edge before the landing sample can reach
+  // s0, and the landing sample is taken by the shadow enable. Every other copy
+  // switches once that sample is in s0: enable and threshold at the next edge,
+  // the gap four edges later (gap test) and K seven (speed operands). K is
+  // copied at the last edge of the pending window, before a new shadow write
+  // lands.
+  logic [6:0] land_delay;
+  logic       taken;
+
+  assign taken = land ? shadow_enable : (s0_valid & active_enable);
 
   always_ff @(posedge clk_servo or negedge rst_servo_n) begin
     if (!rst_servo_n) begin
@@ -122,17 +132,15 @@ module tbs_channel #(
       active_gap <= '0;
       active_k <= '0;
     end else begin
-      land_delay <= {land_delay[6:0], land};
+      land_delay <= {land_delay[5:0], land};
       if (land) begin
         active_enable <= shadow_enable;
-      end
-      if (land_delay[0]) begin
         active_threshold <= shadow_threshold;
       end
-      if (land_delay[4]) begin
+      if (land_delay[3]) begin
         active_gap <= shadow_gap;
       end
-      if (land_delay[7]) begin
+      if (land_delay[6]) begin
         active_k <= shadow_k;
       end
     end
@@ -150,9 +158,9 @@ module tbs_channel #(
     .rst_n           (rst_servo_n),
     .scan_enable     (scan_enable),
     .sample          (s0_sample),
-    .taken           (s0_valid & active_enable),
-    .sample_index    (sample_count),
-    .coeff_load      (land),
+    .taken           (taken),
+    .sample_index    (sample_next),
+    .coeff_load      (load),
     .coeff_next      (shadow_coeff),
     .y_valid         (s1_y_valid),
     .y_newest        (s1_y_newest),

@@ -1,100 +1,74 @@
-// Times a settings commit against the channel's sample counter.
+// Times a settings commit against the channel's registered sample count.
 module tbs_commit_timer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sample_valid,   // a valid sample is loaded at the coming edge
-  input  logic [23:0] sample_index,   // index of the next valid sample
+  input  logic        sample_valid,   // s0 holds a valid sample
+  input  logic [23:0] sample_index,   // index of the s0 sample, or of the next one if s0 is empty
   input  logic        commit_request,
   input  logic [23:0] commit_index,
-  output logic        land,
+  output logic        load,           // the next valid sample after this edge is the landing sample
+  output logic        land,           // the landing sample is in s0
   output logic        late_event,
   output logic        pending
 );
 
   // COMMIT STATE
   logic [23:0] target_index;
-  logic        armed;                 // waiting for the landing sample
+  logic        armed;                 // waiting for the load edge
+  logic        loaded;                // waiting for the landing sample to reach s0
   logic        fresh;                 // first cycle after the request
-  logic        late;
-  logic        due;                   // armed, and a valid sample now lands
-  logic [3:0]  settle_count;          // edges still pending after the landing edge
+  logic [2:0]  settle_count;          // edges still pending after the landing edge
 
-  // WRAP COMPARISON
-  // The request is registered first, so in the fresh cycle sample_index is
-  // already the next index after any sample taken with the request.
-  // (N - C) mod 2^24 at or above 2^23 means that index N has passed.
+  // LANDING TEST
+  // Both tests use the count after this cycle's s0 sample, so a sample that
+  // reached s0 with the request already counts as passed. The index plus one
+  // matches the target when bit 0 differs and each higher bit differs exactly
+  // where the bit below is one in the index and zero in the target, which
+  // needs no carry chain. In the fresh cycle a difference at or above 2^23
+  // means the index has passed, and the commit loads for the next sample.
+  logic        accept;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] distance;
+  logic [23:0] difference;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        index_match;
+  logic        next_match;
+  logic        reached;
   logic        passed;
 
-  assign distance = target_index - sample_index;
-  assign passed = distance[23];
-
-  // LANDING
-  // The landing test is registered a cycle ahead for both outcomes of the
-  // coming valid bit, so only one gate lies between the valid pin and the
-  // coefficient load.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0] request_distance;
-  logic [23:0] request_distance_taken;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        accept;
-  logic        late_next;
-  logic        request_due;
-  logic        request_due_taken;
-  logic        armed_due;
-  logic        armed_due_taken;
-
   assign accept = commit_request & ~pending;
-  assign late_next = fresh ? passed : late;
+  assign difference = target_index + ~sample_index + 24'(!sample_valid);
+  assign index_match = (sample_index == target_index);
+  assign next_match = ((sample_index ^ target_index) == {sample_index[22:0] & ~target_index[22:0], 1'b1});
+  assign reached = sample_valid ? next_match : index_match;
+  assign passed = difference[23];
 
-  assign request_distance = commit_index - sample_index;
-  assign request_distance_taken = commit_index + ~sample_index;
-  assign request_due = request_distance[23] | (request_distance == 24'd0);
-  assign request_due_taken = request_distance_taken[23] | (request_distance_taken == 24'd0);
-  assign armed_due = late_next | (distance == 24'd0);
-  assign armed_due_taken = late_next | (distance == 24'd1);
-
-  assign land = sample_valid & due;
-
-  assign pending = armed | (settle_count != 4'd0);
+  assign load = armed & (reached | (fresh & passed));
+  assign land = loaded & sample_valid;
+  assign pending = armed | loaded | (settle_count != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target_index <= 24'd0;
       armed <= 1'b0;
+      loaded <= 1'b0;
       fresh <= 1'b0;
-      late <= 1'b0;
-      due <= 1'b0;
       late_event <= 1'b0;
-      settle_count <= 4'd0;
+      settle_count <= 3'd0;
     end else begin
-      fresh <= 1'b0;
+      fresh <= accept;
       late_event <= fresh & passed;
-
-      if (fresh) begin
-        late <= passed;
-      end
-
-      if (accept) begin
-        due <= sample_valid ? request_due_taken : request_due;
-      end else if (armed && !land) begin
-        due <= sample_valid ? armed_due_taken : armed_due;
-      end else begin
-        due <= 1'b0;
-      end
 
       if (accept) begin
         target_index <= commit_index;
         armed <= 1'b1;
-        fresh <= 1'b1;
-        late <= 1'b0;
-      end else if (land) begin
+      end else if (load) begin
         armed <= 1'b0;
-        settle_count <= 4'd8;
-      end else if (settle_count != 4'd0) begin
-        settle_count <= settle_count - 4'd1;
+        loaded <= 1'b1;
+      end else if (land) begin
+        loaded <= 1'b0;
+        settle_count <= 3'd7;
+      end else if (settle_count != 3'd0) begin
+        settle_count <= settle_count - 3'd1;
       end
     end
   end

@@ -8,7 +8,7 @@ module tbs_matched_filter #(
   input  logic signed [7:0]  sample,            // s0 sample
   input  logic               taken,             // s0 sample is valid and the channel enabled
   input  logic [23:0]        sample_index,      // index of the s0 sample plus one
-  input  logic               coeff_load,        // the landing sample is loaded at this edge
+  input  logic               coeff_load,        // load the next coefficients at this edge
   input  logic [TAPS*6-1:0]  coeff_next,
   output logic               y_valid,           // a new output at this edge
   output logic signed [17:0] y_newest,          // y[n+1]
