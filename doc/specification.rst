@@ -52,9 +52,13 @@ Each of the four channels has its own copy of every unit below.
   drives more than 20 loads.
 * **Matched filter.** Transposed form with ``TAPS`` taps, 6-bit signed
   coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). The
-  partial sums advance once per taken sample behind a clock gate that a taken
-  sample enables, and the coefficient registers sit behind a second gate that a
-  coefficient load enables, so neither group has an enable multiplexer.
+  active coefficients are kept as three radix-4 Booth digits each (0, +-1,
+  +-2), recoded as they load. A tap adds three selected multiples of the sample
+  and the incoming partial sum in two carry-save levels and one
+  carry-propagate adder. The partial sums advance once per taken sample behind
+  a clock gate that a taken sample enables, and the coefficient registers sit
+  behind a second gate that a coefficient load enables, so neither group has
+  an enable multiplexer.
 * **Peak detector and interpolation.** The peak test, a, b and the first
   division trial in one stage, then r = floor(256 a / (a + b)) in four stages of
   two quotient bits.
@@ -138,8 +142,9 @@ The latency is 17 cycles, 7 below the target. The last quotient digit is
 registered before the word is formed, because a divider step and the report
 mux together do not fit one cycle. The filter stage cannot be split,
 because the transposed loop closes one product and one add per cycle, and its
-depth (one 6 x 8 product and an 18-bit add, about 4 to 4.6 ns at the slow
-corner) sets the cut. Every other stage is cut to about the same depth, which is
+depth (three Booth-selected multiples and the partial sum through two
+carry-save levels into an 18-bit add, about 4 to 4.6 ns at the slow corner)
+sets the cut. Every other stage is cut to about the same depth, which is
 what the stage-balance target asks: every internal stage of the pipeline within
 0.8 ns of the worst stage's setup slack in the routed database.
 

@@ -23,6 +23,62 @@ module tbs_matched_filter #(
     return $clog2(4096 * products + 1) + 1;
   endfunction
 
+  // Radix-4 Booth digits of a coefficient, {negative, two, one} for digits
+  // 2, 1 and 0. The digit from bits 111 is taken as negative zero, which the
+  // inverted row and its correction bit still sum to zero.
+  function automatic logic [8:0] booth_digits(logic [5:0] coeff);
+    logic [6:0] bits;
+    logic [8:0] digits;
+    bits = {coeff, 1'b0};
+    for (int digit = 0; digit < 3; digit++) begin
+      digits[3*digit + 2] = bits[2*digit + 2];
+      digits[3*digit + 1] = bits[2*digit + 2] ? ~bits[2*digit + 1] & ~bits[2*digit] : bits[2*digit + 1] & bits[2*digit];
+      digits[3*digit] = bits[2*digit + 1] ^ bits[2*digit];
+    end
+    return digits;
+  endfunction
+
+  // One tap, partial + coefficient * x. A negative digit selects the
+  // inverted multiple, and the one that it lacks goes into a free low slot of
+  // the row above (digits 0 and 1) or into the partial sum (digit 2, whose
+  // weight has no free slot). Both are coefficient bits, known early. The
+  // sign bits take the usual Booth extension, whose constants add up to 2^18
+  // and vanish. The three rows meet in one carry-save level, the partial sum
+  // joins at the second, and one carry-propagate add closes the sum.
+  function automatic logic [17:0] tap_sum(logic [17:0] partial, logic [7:0] x,
+                                          logic [2:0] one, logic [2:0] two, logic [2:0] negative);
+    logic [9:0]  single;
+    logic [9:0]  double;
+    logic [9:0]  low_digit;
+    logic [9:0]  middle_digit;
+    logic [9:0]  top_digit;
+    logic [17:0] low_row;
+    logic [17:0] middle_row;
+    logic [17:0] top_row;
+    logic [17:0] partial_plus;
+    logic [17:0] row_sum;
+    logic [17:0] row_carry;
+    logic [17:0] sum;
+    logic [17:0] carry;
+
+    single = 10'($signed(x));
+    double = {single[8:0], 1'b0};
+    low_digit = (single & {10{one[0]}} | double & {10{two[0]}}) ^ {10{negative[0]}};
+    middle_digit = (single & {10{one[1]}} | double & {10{two[1]}}) ^ {10{negative[1]}};
+    top_digit = (single & {10{one[2]}} | double & {10{two[2]}}) ^ {10{negative[2]}};
+
+    low_row = {6'd0, ~low_digit[9], low_digit[9], low_digit[9], low_digit[8:0]};
+    middle_row = {5'd0, 1'b1, ~middle_digit[9], middle_digit[8:0], 1'b0, negative[0]};
+    top_row = {4'b1111, ~top_digit[9], top_digit[8:0], 1'b0, negative[1], 2'b00};
+    partial_plus = partial + {13'd0, negative[2], 4'd0};
+
+    row_sum = low_row ^ middle_row ^ top_row;
+    row_carry = {low_row[16:0] & middle_row[16:0] | low_row[16:0] & top_row[16:0] | middle_row[16:0] & top_row[16:0], 1'b0};
+    sum = row_sum ^ row_carry ^ partial_plus;
+    carry = {row_sum[16:0] & row_carry[16:0] | row_sum[16:0] & partial_plus[16:0] | row_carry[16:0] & partial_plus[16:0], 1'b0};
+    return sum + carry;
+  endfunction
+
   // CLOCK GATES
   // The partial sums and the coefficients load on their own gated clocks,
   // so no enable mux sits in front of them and the enables each drive one
@@ -52,23 +108,26 @@ module tbs_matched_filter #(
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
     localparam int WIDTH = partial_width(TAPS - tap);
 
-    logic signed [5:0]       coeff;
-    logic signed [13:0]      product;
+    logic [2:0]              one;
+    logic [2:0]              two;
+    logic [2:0]              negative;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [17:0]      sum;
+    logic [17:0]             sum;
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [WIDTH-1:0] s1_partial;
 
-    assign product = coeff * sample;
-    assign sum = s1_sum_chain[tap+1] + 18'(product);
-
     always_ff @(posedge coeff_clk or negedge rst_n) begin
       if (!rst_n) begin
-        coeff <= '0;
+        one <= '0;
+        two <= '0;
+        negative <= '0;
       end else begin
-        coeff <= coeff_next[tap*6 +: 6];
+        {negative[2], two[2], one[2], negative[1], two[1], one[1], negative[0], two[0], one[0]}
+          <= booth_digits(coeff_next[tap*6 +: 6]);
       end
     end
+
+    assign sum = tap_sum(s1_sum_chain[tap+1], sample, one, two, negative);
 
     always_ff @(posedge filter_clk or negedge rst_n) begin
       if (!rst_n) begin
