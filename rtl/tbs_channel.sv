@@ -74,16 +74,21 @@ module tbs_channel #(
 
   // SAMPLE COUNTER
   // The count is the index of the s0 sample, or of the next valid sample
-  // while s0 is empty, so it advances on the registered valid bit alone.
+  // while s0 is empty, so it advances on the registered valid bit alone. The
+  // upper half steps on a flag kept one sample ahead, so no carry runs
+  // through all 24 bits.
   logic [23:0] sample_next;
+  logic        low_full;                // sample_count[11:0] is all ones
 
-  assign sample_next = sample_count + 24'd1;
+  assign sample_next = {sample_count[23:12] + 12'(low_full), sample_count[11:0] + 12'd1};
 
   always_ff @(posedge clk_servo or negedge rst_servo_n) begin
     if (!rst_servo_n) begin
       sample_count <= '0;
+      low_full <= 1'b0;
     end else if (s0_valid) begin
       sample_count <= sample_next;
+      low_full <= (sample_count[11:0] == 12'hFFE);
     end
   end
 
