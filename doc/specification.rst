@@ -45,14 +45,20 @@ Channel datapath
 
 Each of the four channels has its own copy of every unit below.
 
-* **Input register.** Registers sample and valid at the notch corner, and keeps
-  the 24-bit sample counter. Its outputs reach every filter tap, so it is cloned
-  from placed timing until no copy drives more than 20 loads.
+* **Input register.** Registers sample and valid at the notch corner. The
+  servo pins feed this register and nothing else, so the 24-bit sample counter
+  and the commit timer work from the registered valid bit. The sample reaches
+  every filter tap, so the register is cloned from placed timing until no copy
+  drives more than 20 loads.
 * **Matched filter.** Transposed form with ``TAPS`` taps, 6-bit signed
   coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). The
-  partial sums advance once per taken sample behind a clock gate that a taken
-  sample enables, and the coefficient registers sit behind a second gate that a
-  coefficient load enables, so neither group has an enable multiplexer.
+  active coefficients are kept as three radix-4 Booth digits each (0, +-1,
+  +-2), recoded as they load. A tap adds three selected multiples of the sample
+  and the incoming partial sum in two carry-save levels and one
+  carry-propagate adder. The partial sums advance once per taken sample behind
+  a clock gate that a taken sample enables, and the coefficient registers sit
+  behind a second gate that a coefficient load enables, so neither group has
+  an enable multiplexer.
 * **Peak detector and interpolation.** The peak test and the first quotient bit
   (y[n+1] against y[n-1]) in one stage, then r = floor(256 a / (a + b)) as a
   restoring division of one quotient bit a stage. Every 20-bit trial difference
@@ -100,13 +106,17 @@ Settings and commits
 ~~~~~~~~~~~~~~~~~~~~
 
 Every setting reaches the datapath at a known sample, whatever the crossing
-delay, because it is applied by a commit that names the sample index. The input
-side (enable and coefficients) switches at the edge that loads the landing
-sample. The threshold, the gap and K each switch at the edge where the landing
-sample's data first reaches the stage that uses them (the peak test, the burst
-framer and the ratio operands), so each stage sees exactly the settings in
-force for the samples that it handles, also when ``servo_valid`` has gaps. The
-pending bit holds off any further change until the last copy has switched.
+delay, because it is applied by a commit that names the sample index. The
+coefficients load at the edge after which the landing sample is the next valid
+sample to enter the input register, so they are in place however long
+``servo_valid`` stays low before it, and no taken sample sees them earlier. The
+landing sample itself is taken by the shadow enable, and the active enable
+switches at the next edge. The threshold, the gap and K each switch at the edge
+where the landing sample's data first reaches the stage that uses them (the
+peak test, the burst framer and the ratio operands), so each stage sees exactly
+the settings in force for the samples that it handles, also when
+``servo_valid`` has gaps. The pending bit holds off any further change until
+the last copy has switched.
 
 Position pipeline and latency
 -----------------------------
@@ -141,9 +151,11 @@ sum wider than 12 bits, because synthesis maps every adder that is off its own
 critical path as a ripple chain, which placement then stretches. Only carries
 are formed wider, for the gap compare at edge 6 and the sign of the last
 residual at edge 23. The filter stage cannot be split, because the transposed
-loop closes one product and one add per cycle. The stage-balance target asks
-every internal stage of the pipeline to lie within 0.8 ns of the worst stage's
-setup slack in the routed database.
+loop closes one product and one add per cycle. Its depth (three Booth-selected
+multiples and the partial sum through two carry-save levels into an 18-bit add)
+sets the cut. The stage-balance target asks every internal stage of the
+pipeline to lie within 0.8 ns of the worst stage's setup slack in the routed
+database.
 
 Memories
 --------
