@@ -361,8 +361,8 @@ limit, so they count as survivors.
 =================== ============ ============ ======================================
 Draw                Caught       Needed       Survivors
 =================== ============ ============ ======================================
-all modules         26 of 30     26           3, 4, 6, 29
-control logic       19 of 20     14           104
+all modules         26 of 30     26           4, 5, 6, 31
+control logic       19 of 20     14           103
 =================== ============ ============ ======================================
 
 Before the ``registers`` run took its present form and the bench checked the
@@ -374,7 +374,7 @@ replaced.
 Survivors
 ~~~~~~~~~
 
-Mutant 3, ``tbs_history_writer``, ``record_valid`` inverted in the test that
+Mutant 4, ``tbs_history_writer``, ``record_valid`` inverted in the test that
 sets ``read_waiting``. The decoder holds ``history_read_request`` until it sees
 the grant, and the grant is already low in a record-write cycle, so a read
 that meets a record write is issued one cycle later with or without
@@ -385,7 +385,7 @@ the response register that it has just loaded blocks credit for a cycle, and
 it takes ``history_read_valid`` only in its data state, which it enters again
 three edges later at the earliest. Only the SRAM sees the extra read.
 
-Mutant 4, ``tbs_lpos_viterbi``, ``restart_pending`` stuck at 0. The flag is
+Mutant 5, ``tbs_lpos_viterbi``, ``restart_pending`` stuck at 0. The flag is
 needed only for a frame error in the cycle of ``frame_done`` or in the two
 cycles after it. A burst-count error and ``frame_done`` leave the framer from
 the same register stage, each driven by its own peak, and peaks are at least
@@ -404,7 +404,7 @@ counter then reads n for odd n and n xor 2 for even n. The timeout compares it
 with 65,535 after 65,535 increments, an odd number, so the timeout comes at
 exactly the same sample. Nothing else reads the counter.
 
-Mutant 29, ``tbs_ratio_divider``, bit 0 of ``difference_wide ~^ ac_high_wide``
+Mutant 31, ``tbs_ratio_divider``, bit 0 of ``difference_wide ~^ ac_high_wide``
 inverted. This sum is used only when D < 0 and AC[15:0] is zero. With m =
 AC[31:16] the dividend is then 2^16 n, where n = -D - m, and the divisor 2 AC
 is 2^17 m. The mutant turns n into n + 1 when n is even and into n - 1 when n
@@ -413,7 +413,7 @@ change only if n + 1 (or n) were a multiple of the even number 2m, which the
 parity rules out. The ``arithmetic``
 run has such frames (AC = 2^17, ties of both signs on channels 0 and 1).
 
-Mutant 104, ``tbs_burst_framer``, ``shifted`` stuck at 1. The metrics then
+Mutant 103, ``tbs_burst_framer``, ``shifted`` stuck at 1. The metrics then
 take stripes 5 and 6 of an A or B burst as well. A burst with more than five
 stripes closes with a frame error, so the framer goes to HUNT and the detector
 restarts, and the next A burst that can lead to a frame starts with stripe A0,
