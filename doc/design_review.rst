@@ -94,8 +94,11 @@ First reading
      - A 5 to 6 ns stage cut put interpolation at 4 bits a stage (about 7.6 ns)
        and left the filter stage 1.15 ns easier than a divider step.
      - high
-     - The filter stage's depth sets the cut, and both dividers take 2 bits a
-       stage. Latency 17.
+     - The filter stage's depth sets the cut. The first cut took 2 bits a
+       stage in both dividers (latency 17). Placed timing then called for a
+       second cut with no sum wider than 12 bits after the filter, one
+       interpolation bit a stage and a carry-save SRT ratio divider (latency
+       24).
      - placed timing per stage; stage-balance script on the routed database
    * - B2
      - The outline was sized before scan, the clock tree and repair, so the

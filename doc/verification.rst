@@ -290,25 +290,24 @@ Results
 ~~~~~~~
 
 All twelve runs pass on the RTL, with Verilator 5.046 through ``signoff run
-signoff/tbs.toml --only design,bench`` (about 18 s for the bench check, 5 s of it
-simulation).
+signoff/tbs.toml --only design,bench`` (about 23 s for the bench check).
 
 ================ ======== ========================= ================================
 Run              Servo    Latency (min/max cycles)  Other figures
                  edges
 ================ ======== ========================= ================================
-``workload``     26,001   17 / 17                   samples_per_cycle 4.0000
+``workload``     26,001   24 / 24                   samples_per_cycle 4.0000
 ``registers``    20,101   no position report
-``commits``      21,601   17 / 17
-``commit_gap``   19,601   17 / 17
-``arithmetic``   191,851  17 / 17
-``frame_errors`` 82,637   17 / 17
-``history``      22,601   17 / 17
-``overflow``     21,601   17 / 17
-``reset_servo``  18,101   17 / 17
-``reset_fabric`` 15,601   17 / 17
-``disabled``     16,601   17 / 17
-``lpos``         55,601   17 / 17
+``commits``      21,601   24 / 24
+``commit_gap``   19,601   24 / 24
+``arithmetic``   194,552  24 / 24
+``frame_errors`` 117,637  24 / 24
+``history``      22,601   24 / 24
+``overflow``     21,601   24 / 24
+``reset_servo``  18,101   24 / 24
+``reset_fabric`` 15,601   24 / 24
+``disabled``     16,601   24 / 24
+``lpos``         55,601   24 / 24
 ================ ======== ========================= ================================
 
 Bench self-test
