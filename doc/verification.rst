@@ -353,22 +353,23 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/tbs.toml --only mutants``,
 default seed) draws 30 mutants over all modules and 20 more in control logic.
-Five of the drawn mutants outlive every run. For each of them we found that no
+Three of the drawn mutants outlive every run. For each of them we found that no
 input can change an output, but the tool could not prove it within its time
 limit, so they count as survivors.
 
 =================== ============ ============ ======================================
 Draw                Caught       Needed       Survivors
 =================== ============ ============ ======================================
-all modules         26 of 30     26           4, 5, 6, 31
-control logic       19 of 20     14           103
+all modules         27 of 30     26           4, 9, 26
+control logic       20 of 20     14           none
 =================== ============ ============ ======================================
 
-Before the ``registers`` run took its present form and the bench checked the
-last word kept, the counts were 23 of 30 and 16 of 20. The new tests catch
-mutants 9, 10 and 15 of the first draw and 90, 92 and 106 of the second. Three
-further mutants of the first draw are proved equivalent by the tool and
-replaced.
+The figures are those of the design with the second pipeline cut (latency 24),
+1,669 s for the check. On that cut the first run caught 25 of 30 and 17 of 20.
+The ``lpos`` run then gained a burst-count error inside the detector's
+seven-edge window on every channel, which catches ``restart_pending`` stuck at
+0, and the ``arithmetic`` run gained frames whose gap equals the setting and
+quotients one unit either side of a rounding boundary.
 
 Survivors
 ~~~~~~~~~
@@ -384,40 +385,17 @@ the response register that it has just loaded blocks credit for a cycle, and
 it takes ``history_read_valid`` only in its data state, which it enters again
 three edges later at the earliest. Only the SRAM sees the extra read.
 
-Mutant 5, ``tbs_lpos_viterbi``, ``restart_pending`` stuck at 0. The flag is
-needed only for a frame error in the cycle of ``frame_done`` or in the two
-cycles after it. A burst-count error and ``frame_done`` leave the framer from
-the same register stage, each driven by its own peak, and peaks are at least
-two taken samples (two edges) apart. The peak after stripe C3 cannot close C
-with an error, because C then holds exactly four stripes, so the earliest
-burst-count error needs C4 and one more peak and comes 4 edges after
-``frame_done`` at the soonest. An idle timeout needs 65,536 samples without a
-peak and C3 restarts that count. Its error leaves the framer 4 edges after its
-sample, sooner than any pulse of a peak confirmed at that sample or later, so it
-comes before the C3 pulse or 65,536 samples after it.
+Mutant 9, ``tbs_ratio_divider``, ``s13_coarse`` never reset. The register
+loads the byte shift of the frame's AC at every edge, whatever the state, so
+its reset value lives for one edge after the reset ends. A division reads it
+only after a frame completes, which takes at least 36 samples from the reset.
 
-Mutant 6, ``tbs_burst_framer``, bit 1 of ``idle_count`` inverted at the
+Mutant 26, ``tbs_burst_framer``, bit 1 of ``idle_count`` inverted at the
 register output. Every reader of the counter sees the stored value with bit 1
 inverted, and the increment is applied to that view. After n increments the
 counter then reads n for odd n and n xor 2 for even n. The timeout compares it
 with 65,535 after 65,535 increments, an odd number, so the timeout comes at
 exactly the same sample. Nothing else reads the counter.
-
-Mutant 31, ``tbs_ratio_divider``, bit 0 of ``difference_wide ~^ ac_high_wide``
-inverted. This sum is used only when D < 0 and AC[15:0] is zero. With m =
-AC[31:16] the dividend is then 2^16 n, where n = -D - m, and the divisor 2 AC
-is 2^17 m. The mutant turns n into n + 1 when n is even and into n - 1 when n
-is odd, which never changes the sign of n. The quotient floor(n / 2m) could
-change only if n + 1 (or n) were a multiple of the even number 2m, which the
-parity rules out. The ``arithmetic``
-run has such frames (AC = 2^17, ties of both signs on channels 0 and 1).
-
-Mutant 103, ``tbs_burst_framer``, ``shifted`` stuck at 1. The metrics then
-take stripes 5 and 6 of an A or B burst as well. A burst with more than five
-stripes closes with a frame error, so the framer goes to HUNT and the detector
-restarts, and the next A burst that can lead to a frame starts with stripe A0,
-which sets MA afresh (MB alike at B0). The corrupted metric never reaches a
-completed frame.
 
 Running the bench
 -----------------
