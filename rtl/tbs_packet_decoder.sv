@@ -277,7 +277,10 @@ module tbs_packet_decoder
   assign shape_read_request = handled & header & (opcode == OPCODE_APPLY_SHAPE) & ~channel_pending[field_channel];
   assign shape_payload = word_body;
   assign shape_channel = field_channel;
-  assign shape_select = shape_read_request ? field_shape : shape_index;
+  // The shape address follows any apply-shape header, accepted or not, so the
+  // far channels' pending bits stay out of the SRAM address path. Only the
+  // read request waits for them.
+  assign shape_select = (handled & header & (opcode == OPCODE_APPLY_SHAPE)) ? field_shape : shape_index;
 
   assign commit_request = (handled & header & (opcode == OPCODE_COMMIT) & ~channel_pending[field_channel]) ? channel_select : '0;
   assign commit_index = word_body[23:0];

@@ -25,7 +25,8 @@ module tbs_shape_library
 
   // SRAM PINS
   // Every register here drives an SRAM pin, so each takes the domain reset
-  // and the SRAMs are disabled at the same edge as their address clears.
+  // and the SRAMs are disabled at the same edge as their address clears. The
+  // address loads at every edge and matters only when the enable is set.
   logic        sram_enable;
   logic        sram_write;
   logic [7:0]  sram_address;
@@ -42,9 +43,7 @@ module tbs_shape_library
     end else begin
       sram_enable <= write_request | read_request;
       sram_write <= write_request;
-      if (write_request || read_request) begin
-        sram_address <= shape;
-      end
+      sram_address <= shape;
       if (load_low) begin
         low_write_data <= payload;
       end
