@@ -33,7 +33,9 @@ First reading
        than a divider step, against the 0.8 ns stage-balance target.
      - medium
      - The dividend 2^16 abs(2AB - AC) + AC over 2AC rounds the magnitude, and
-       sign and saturation come from the operand stage.
+       sign and saturation come from the operand stage. The second cut brings
+       back a correction stage (s23), for the SRT divider's last residual
+       sign, and its balance is open (S1 below).
      - ``arithmetic`` (ties of both signs, both saturation limits); model unit
        tests; stage-balance script on the routed database
    * - O3
@@ -188,3 +190,49 @@ Second reading
      - A commit is pending when (N - C) mod 2^24 is below 2^23, else late.
      - ``commits`` (2^23 - 1 ahead waits, 2^23 ahead is late); model unit test
        across the wrap
+
+Review of the second cut
+------------------------
+
+The second pipeline cut (latency 24, carry-save SRT ratio divider, one
+interpolation bit a stage, Booth filter taps, servo pins into the input
+register only) was reviewed in the same way. The reading ran the new divider
+against the model on 70,860 frames (AC from 1 to 2^30 - 1, rounding ties,
+saturation edges, K / AC at and around 2^16), the peak detector and
+interpolation on 201,290 peaks, the filter tap exhaustively for two taps, the
+commit proof, and the bench with extra commits under random valid gaps. None
+of these found a difference from the model. The findings are in the documents
+and the balance of the cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Light stages beside deep ones: s13 (byte shift and priority encode) and
+       s23 (residual sign and a 2:1 pick) are a few gate levels, against the
+       filter stage, so the spread can exceed the 0.8 ns stage-balance target.
+     - medium
+     - Open. Placement of the cut shows s9, s11, s12 and s13 2 to 3 ns lighter
+       than s1 (run 012). Merging light stages also wins back latency margin.
+     - stage-balance script on the placed and routed databases
+   * - S2
+     - The specification named only two wide carries after the filter; the
+       peak test and the speed overflow test form others, and
+       ``speed_overflow`` carries no stage prefix, so the stage report does not
+       group it.
+     - low
+     - The specification lists every wide comparison. The register keeps its
+       name for now, so its slack shows only in the clock's worst paths.
+     - stage report
+   * - S3
+     - The README still gave a latency of 17 cycles where every bench run
+       measures 24, with no margin left to the target.
+     - low
+     - README and verification notes give 24.
+     - ``workload`` latency figures

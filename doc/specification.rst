@@ -148,9 +148,10 @@ Edge  Stage                                                     Registers
 
 The latency is 24 cycles, the target itself. No stage after the filter forms a
 sum wider than 12 bits, because synthesis maps every adder that is off its own
-critical path as a ripple chain, which placement then stretches. Only carries
-are formed wider, for the gap compare at edge 6 and the sign of the last
-residual at edge 23. The filter stage cannot be split, because the transposed
+critical path as a ripple chain, which placement then stretches. Wider carries
+are formed only for comparisons: the peak test at edge 2, the gap compare at
+edge 6, the speed overflow test at edge 13 and the sign of the last residual
+at edge 23. The filter stage cannot be split, because the transposed
 loop closes one product and one add per cycle. Its depth (three Booth-selected
 multiples and the partial sum through two carry-save levels into an 18-bit add)
 sets the cut. The stage-balance target asks every internal stage of the
