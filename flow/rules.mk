@@ -128,9 +128,11 @@ place-check: $(FLOW_REPORTS)/3_place_tbs.rpt
 
 # PICTURE
 
-# Draws the placed database as it stands, without bringing it up to date.
+# Draws a database as it stands, without bringing it up to date
+# (IMAGE_STAGE=6_final for the routed one).
+IMAGE_STAGE ?= 3_place
 .PHONY: place-image
 place-image:
-	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "place-image: run make place first"; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_image.tcl RUN_LOG_NAME_STEM=3_image_tbs
+	@test -f $(FLOW_RESULTS)/$(IMAGE_STAGE).odb || { echo "place-image: run the flow to $(IMAGE_STAGE) first"; exit 1; }
+	TBS_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_image.tcl RUN_LOG_NAME_STEM=$(IMAGE_STAGE)_image_tbs
 
