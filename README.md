@@ -12,40 +12,44 @@ quarter is left to the servo ADC.
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed design of run 010 (placement with scan chains,
-register clones and one setup repair, before the clock tree).
+The picture is the placed design of run 012b (the present RTL on the 2720 um
+outline, with scan chains, register clones and setup repair, before the clock
+tree).
 
 ## Status
 
-The design is **not signed off**. The RTL, model, testbench, constraints and
-the flow through placement are in; the clock trees, routing, GDS and the
-sign-off run in both modes are the next pass. Figures below come from commit
-`67e3604` (run 010, a full `make test` from a fresh clone) unless the run named says otherwise.
+The design is **not signed off**. Figures below name the run that gave them;
+the run records in `runs/` give the commit of each. The present RTL (second
+pipeline cut, latency 24) has been placed (run 012b); the full pass through
+the clock tree, global routing and detailed routing ran on the RTL of run 011
+(run 012a), whose stages are 1 to 1.5 ns too long for the period.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Samples per cycle, four channels | 4.0 | 4.0 | bench `workload` | met |
-| Latency, completing sample to lane register | at most 24 cycles | 17 (every run, no spread) | bench, all runs | met |
+| Latency, completing sample to lane register | at most 24 cycles | 24 in every run, no spread (no margin left) | bench, all runs | met |
 | Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 19 | sign-off `mutants` | met |
-| Line / branch coverage | 90% | 99.6% / 98.9% | sign-off `coverage` | met |
-| Setup at slow corner, clk_servo (placed) | WNS at least -0.36 ns at this stage | -2.84 ns (TNS -760 ns) | run 010 | open |
-| Setup at slow corner, clk_fabric (placed) | WNS at least -0.5 ns at this stage | +0.96 ns | run 010 | met at placement |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 3.33 ns (s9 -2.84, s7 +0.49) | run 010 | open |
-| Register fanout after placement | at most 20 loads | 20 | run 010 | met |
-| Utilization on the L core area | 54% (routed) | 53.6% at placement | run 010 | open |
-| Scan chains | 8 within 10% | 8 of 1,256 to 1,257 flops, 4 lockup latches; shift simulation clean | run 010 | met at placement |
-| Hold at fast corner | met | -0.27 ns before the clock tree | run 010 | open |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 | sign-off `mutants` | met |
+| Line / branch coverage | 90% | 100% / 99.6% | sign-off `coverage` | met |
+| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.459 ns (TNS -3.5 ns, 42 endpoints) | 012b | open |
+| Setup at slow corner, clk_servo, routed | WNS 0 | -1.51 ns at global route, RTL of run 011 | 012a | open |
+| Setup at slow corner, clk_fabric | WNS 0 | +0.33 ns placed (012b), +0.77 ns at global route (012a) | 012a, 012b | met so far |
+| Hold at fast corner | met | -0.060 ns at global route after hold repair | 012a | open |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 3.5 ns (s23 -0.29, s9 +3.24) | 012b | open |
+| Register fanout after placement | at most 20 loads | 20 | 012a | met |
+| Utilization on the L core area | 54% +- 1 (final) | 54.2% at global route with the RTL of run 011; the present RTL places 6% larger | 012a, 012b | open |
+| Global route overflow | none | 0 | 012a | met |
+| Scan chains | 8 within 10% | 8 of 1,266 to 1,267 flops, 4 lockup latches | 012a | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
 Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
-coverage, the floorplan and scan targets at placement, and the fanout target.
-Open: placed timing on `clk_servo` and stage balance (the next RTL round cuts
-the divider step, the ratio operands and the filter's product tree, run 010),
-then the clock trees, routing, GDS, the whole sign-off in both modes, the
-outline's final sizing and the hand-off views. Open items stand in
-`signoff/pending` with their figures.
+coverage, the floorplan and scan targets at placement, the crossing list
+(sign-off `crossings` passes on the placed database), the fanout target, and a
+global route without overflow. Open: placed timing on `clk_servo` (0.1 ns
+short), stage balance, the outline sized again for the present RTL, the
+routed database, GDS and the whole sign-off in both modes on the present RTL,
+the SRAM clock pins early on the tree, and the hand-off views. Open items stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -56,10 +60,10 @@ outline's final sizing and the hand-off views. Open items stand in
 | `tb/`, `tests/cases/` | self-checking testbench and its vectors (generated by `make cases`) |
 | `tests/formal/`, `tests/fourstate/` | commit-wrap proof and four-state reset check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS configuration, floorplan generator, grid, scan and clone scripts |
-| `scripts/checks/` | placed-design checks: floorplan, fanout, scan shift |
+| `flow/` | ORFS configuration by stage, floorplan generator, grid, scan, clone, report and hand-off scripts |
+| `scripts/checks/` | own checks on the databases: floorplan, fanout, stage balance, scan shift |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, verification and design review |
+| `doc/` | specification, interface, verification, integration and design review |
 | `runs/` | run table and records |
 
 ## Tools
@@ -81,4 +85,8 @@ coverage, mutants), the flow through placement with its constraint checks, the
 floorplan, scan and fanout checks on the placed database, and the sign-off's
 early check on that database.
 
-Other targets: `make cases`, `make bench`, `make place`, `make signoff`.
+Other targets: `make cases`, `make bench`, `make place`, `make cts`,
+`make grt`, `make route`, `make final` (fill, final report and GDS),
+`make handoff` (GDS, LEF, Liberty at the slow and fast corners, netlist, scan
+chains, SPEF, SDC), `make signoff` (everything to GDS, the whole sign-off run
+and the own checks on the final database).
