@@ -3,6 +3,11 @@ import re
 import sys
 
 
+def fail(message):
+    print(f"FAIL handoff_lef: {message}")
+    sys.exit(1)
+
+
 def read_die(def_path):
     with open(def_path) as handle:
         text = handle.read()
@@ -22,10 +27,10 @@ def notch_of(points):
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
     if len(points) != 6 or len(xs) != 3 or len(ys) != 3:
-        sys.exit(f"handoff_lef: the die is not an L ({len(points)} points)")
+        fail(f"the die is not an L ({len(points)} points)")
     inner = (xs[1], ys[1])
     if inner not in points:
-        sys.exit("handoff_lef: no inner corner found")
+        fail("no inner corner found")
     return inner[0], inner[1], xs[2], ys[2]
 
 
@@ -38,10 +43,16 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    points = read_die(args.def_path)
+    try:
+        points = read_die(args.def_path)
+    except (OSError, AttributeError) as error:
+        fail(f"no DIEAREA read from {args.def_path}: {error}")
     nx0, ny0, nx1, ny1 = notch_of(points)
-    with open(args.lef) as handle:
-        lines = handle.read().splitlines()
+    try:
+        with open(args.lef) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(str(error))
 
     # Shapes in the notch
     intruders = 0
@@ -52,9 +63,9 @@ def main():
         x0, y0, x1, y1 = map(float, match.groups())
         if x1 > nx0 + 1e-3 and y1 > ny0 + 1e-3 and x0 < nx1 and y0 < ny1:
             intruders += 1
-            print(f"handoff_lef: shape in the notch: {line.strip()}")
+            print(f"    shape in the notch: {line.strip()}")
     if intruders:
-        sys.exit(f"handoff_lef: {intruders} shapes reach into the notch")
+        fail(f"{intruders} shapes reach into the notch")
 
     # OVERLAP outline
     polygon = " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
@@ -67,7 +78,7 @@ def main():
             out.append(f"        POLYGON {polygon} ;")
             inserted = True
     if not inserted:
-        sys.exit("handoff_lef: the abstract has no OBS section")
+        fail("the abstract has no OBS section")
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print(f"FIGURE lef_outline {polygon}")

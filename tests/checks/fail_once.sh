@@ -8,7 +8,9 @@
 # back into it. It also writes flow/config.mk with MAX_ROUTING_LAYER set to
 # TopMetal2, and a chain file that gives chain 0 one flop more than it has,
 # which the scan shift simulation must reject. A missing database and a
-# missing chain file must fail as well.
+# missing chain file must fail as well. The stage-balance check gets a report
+# with a 0.9 ns spread, one with an unparsed line and none at all, and the
+# hand-off LEF writer an abstract with a pin in the notch.
 # Run from the repository root: tests/checks/fail_once.sh [DATABASE [CHAINS]]
 set -u
 
@@ -62,6 +64,18 @@ expect_fail no_database floorplan /dev/null $floorplan "$out/missing.odb" --chai
 # FANOUT CHECK
 expect_fail clones_merged fanout "$out/base_fanout.log" python3 scripts/checks/fanout.py "$out/clones_merged.odb"
 expect_fail no_database_fanout fanout /dev/null python3 scripts/checks/fanout.py "$out/missing.odb"
+
+# STAGE BALANCE
+printf 'FIGURE stage_s1_setup_wns_ns -0.500 (10 registers)\nFIGURE stage_s2_setup_wns_ns 0.400 (10 registers)\n' > "$out/spread.rpt"
+expect_fail stage_spread stage_balance /dev/null python3 scripts/checks/stage_balance.py "$out/spread.rpt"
+printf 'FIGURE stage_s1_setup_wns_ns -0.500\nFIGURE stage_s2_setup_wns_ns -0.400 (10 registers)\n' > "$out/unparsed.rpt"
+expect_fail stage_unparsed stage_balance /dev/null python3 scripts/checks/stage_balance.py "$out/unparsed.rpt"
+expect_fail no_stage_report stage_balance /dev/null python3 scripts/checks/stage_balance.py "$out/missing.rpt"
+
+# HAND-OFF LEF
+printf 'UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 2000000 0 ) ( 2000000 1000000 ) ( 1000000 1000000 ) ( 1000000 2000000 ) ( 0 2000000 ) ;\n' > "$out/l_die.def"
+printf 'MACRO tbs_top\n  PIN x\n    PORT\n      LAYER Metal2 ;\n        RECT 1500.000 1500.000 1501.000 1501.000 ;\n    END\n  END x\n  OBS\n  END\nEND tbs_top\n' > "$out/notch_pin.lef"
+expect_fail lef_shape_in_notch handoff_lef /dev/null python3 flow/handoff_lef.py --def "$out/l_die.def" --lef "$out/notch_pin.lef" --out "$out/notch_pin_out.lef"
 
 # SCAN SHIFT SIMULATION
 if [ "${SKIP_SCAN_SHIFT:-0}" != 1 ]; then
