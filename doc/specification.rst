@@ -45,27 +45,36 @@ Channel datapath
 
 Each of the four channels has its own copy of every unit below.
 
-* **Input register.** Registers sample and valid at the notch corner, and keeps
-  the 24-bit sample counter. Its outputs reach every filter tap, so it is cloned
-  from placed timing until no copy drives more than 20 loads.
+* **Input register.** Registers sample and valid at the notch corner. The
+  servo pins feed this register and nothing else, so the 24-bit sample counter
+  and the commit timer work from the registered valid bit. The sample reaches
+  every filter tap, so the register is cloned from placed timing until no copy
+  drives more than 20 loads.
 * **Matched filter.** Transposed form with ``TAPS`` taps, 6-bit signed
   coefficients and an 18-bit signed sum (TAPS x 128 x 32 is at most 2^16). The
-  partial sums advance once per taken sample behind a clock gate that a taken
-  sample enables, and the coefficient registers sit behind a second gate that a
-  coefficient load enables, so neither group has an enable multiplexer.
-* **Peak detector and interpolation.** The peak test, a, b and the first
-  division trial in one stage, then r = floor(256 a / (a + b)) in four stages of
-  two quotient bits.
+  active coefficients are kept as three radix-4 Booth digits each (0, +-1,
+  +-2), recoded as they load. A tap adds three selected multiples of the sample
+  and the incoming partial sum in two carry-save levels and one
+  carry-propagate adder. The partial sums advance once per taken sample behind
+  a clock gate that a taken sample enables, and the coefficient registers sit
+  behind a second gate that a coefficient load enables, so neither group has
+  an enable multiplexer.
+* **Peak detector and interpolation.** The peak test and the first quotient bit
+  (y[n+1] against y[n-1]) in one stage, then r = floor(256 a / (a + b)) as a
+  restoring division of one quotient bit a stage. Every 20-bit trial difference
+  is split into halves, and the low half of the next row's trial is formed a
+  stage ahead for both outcomes of the row before.
 * **Burst framer.** Groups peaks into bursts by the gap setting, classifies them
   A, B, C and D by their stripe counts (5, 5, 4, 4), keeps the sums of the stripe
   times and the pulse-shift metrics, and completes a frame at the fourth C
-  stripe. A saturating idle counter ends an open frame after 65536 samples
-  without a peak.
-* **Ratio divider.** One radix-4 non-restoring divider computes the position P,
-  then the speed S from the same frame, 16 quotient bits each at two bits a
-  cycle. The operand stage folds the rounding into the dividend and decides sign
-  and saturation, so the last digit goes straight from the divider's register
-  into the report lane without a correction stage.
+  stripe. The gap test runs on the peak's stamp before its fraction is known,
+  and the sums advance in three chunks a stage apart. A saturating idle counter
+  ends an open frame after 65536 samples without a peak.
+* **Ratio divider.** One radix-2 SRT divider with a carry-save residual computes
+  the position P, then the speed S from the same frame, 16 quotient bits each at
+  two bits a cycle. AC is normalized first, so both divisors lie in [2^30,
+  2^31). The rounding is folded into the dividend, and a correction stage takes
+  Q or Q - 1 by the sign of the last residual and saturates the word.
 * **LPOS detector.** A four-state Viterbi decoder with register exchange, run
   once per frame on the two clipped pulse-shift metrics, and a 36-bit window
   that reports the word at its sync pattern.
@@ -97,13 +106,17 @@ Settings and commits
 ~~~~~~~~~~~~~~~~~~~~
 
 Every setting reaches the datapath at a known sample, whatever the crossing
-delay, because it is applied by a commit that names the sample index. The input
-side (enable and coefficients) switches at the edge that loads the landing
-sample. The threshold, the gap and K each switch at the edge where the landing
-sample's data first reaches the stage that uses them (the peak test, the burst
-framer and the ratio operands), so each stage sees exactly the settings in
-force for the samples that it handles, also when ``servo_valid`` has gaps. The
-pending bit holds off any further change until the last copy has switched.
+delay, because it is applied by a commit that names the sample index. The
+coefficients load at the edge after which the landing sample is the next valid
+sample to enter the input register, so they are in place however long
+``servo_valid`` stays low before it, and no taken sample sees them earlier. The
+landing sample itself is taken by the shadow enable, and the active enable
+switches at the next edge. The threshold, the gap and K each switch at the edge
+where the landing sample's data first reaches the stage that uses them (the
+peak test, the burst framer and the ratio operands), so each stage sees exactly
+the settings in force for the samples that it handles, also when
+``servo_valid`` has gaps. The pending bit holds off any further change until
+the last copy has switched.
 
 Position pipeline and latency
 -----------------------------
@@ -120,22 +133,30 @@ Edge  Stage                                                     Registers
 ===== ========================================================= =====================
 0     input register                                            ``s0_``
 1     filter products and partial-sum add                       ``s1_``
-2     peak test, a, b, first division trial                     ``s2_``
-3-6   interpolation, 2 quotient bits a stage                    ``s3_`` to ``s6_``
-7     peak time, burst state, sums, AB and AC                   ``s7_``
-8     ratio operands: 2 AB - AC, magnitude, sign, saturation    ``s8_``
-9-16  ratio divider, one radix-4 step used 8 times              ``s9_``, ``s16_``
-17    position word into the report lane                        lane
+2     peak test, fraction bit 7, low halves of the first rows   ``s2_``
+3     fraction bit 6, stamp                                     ``s3_``
+4-9   fraction bits 5 to 0, one a stage; gap test at 4 to 6     ``s4_`` to ``s9_``
+10    burst state, bits 8:0 of the sums                         ``s10_``
+11    bits 19:9 of the sums                                     ``s11_``
+12    bits 30:20 of the sums, AC and D complete                 ``s12_``
+13    AC normalized by whole bytes                              ``s13_``
+14    remaining shift, dividend loaded as a carry-save pair     ``s14_``
+15-22 ratio divider, two SRT digits a step, 8 steps             ``s14_``
+23    quotient corrected, position word saturated               ``s23_``
+24    position word into the report lane                        lane
 ===== ========================================================= =====================
 
-The latency is 17 cycles, 7 below the target. The last quotient digit is
-registered before the word is formed, because a divider step and the report
-mux together do not fit one cycle. The filter stage cannot be split,
-because the transposed loop closes one product and one add per cycle, and its
-depth (one 6 x 8 product and an 18-bit add, about 4 to 4.6 ns at the slow
-corner) sets the cut. Every other stage is cut to about the same depth, which is
-what the stage-balance target asks: every internal stage of the pipeline within
-0.8 ns of the worst stage's setup slack in the routed database.
+The latency is 24 cycles, the target itself. No stage after the filter forms a
+sum wider than 12 bits, because synthesis maps every adder that is off its own
+critical path as a ripple chain, which placement then stretches. Wider carries
+are formed only for comparisons: the peak test at edge 2, the gap compare at
+edge 6, the speed overflow test at edge 13 and the sign of the last residual
+at edge 23. The filter stage cannot be split, because the transposed
+loop closes one product and one add per cycle. Its depth (three Booth-selected
+multiples and the partial sum through two carry-save levels into an 18-bit add)
+sets the cut. The stage-balance target asks every internal stage of the
+pipeline to lie within 0.8 ns of the worst stage's setup slack in the routed
+database.
 
 Memories
 --------
