@@ -166,3 +166,31 @@ of the address path.
 Stage numbers name different logic in the two branches. The second cut meets
 the per-stage depth but not the stage-balance target: s9 (the last fraction
 bit, which needs only a sign) and s11 to s13 are light by 2 to 3 ns.
+
+012c: the merged design through CI
+----------------------------------
+
+Commit 1bff0e6 (the shape SRAM address off the channels' pending bits, c195d1a),
+run from a clean clone with ``HOME= bash .ci/run``: ``make test`` passed in 42
+minutes. Its placement::
+
+    FIGURE clk_servo_setup_wns_ns -0.544
+    FIGURE clk_servo_setup_tns_ns -4.81
+    FIGURE clk_servo_setup_failing_endpoints 54
+    FIGURE clk_fabric_setup_wns_ns 0.251
+    FIGURE placed_cells 77689
+    FIGURE utilization_l_core_pct 52.5
+
+    -0.544  u_channel3.s0_sample[0]$_DFF_PN0__clone4/Q -> u_channel3.u_filter.g_tap[0].s1_partial[15]$_DFF_PN0_/D
+    -0.322  u_channel3.s0_sample[0]$_DFF_PN0__clone4/Q -> u_channel3.u_filter.g_tap[0].s1_partial[16]$_DFF_PN0_/D
+    -0.214  u_channel1.u_history.u_ram.u_sram/A_DOUT[33] -> u_channel1.u_history.read_capture[33]$_DFF_PN0_/D
+
+The shape address path is gone from the list, but the filter stage of one
+channel came out 0.43 ns worse than in 012b, so the worst slack is 0.18 ns short
+of the -0.36 ns asked at placement, on two endpoints. Placement noise of this
+size (the same RTL stage at -0.115 and -0.544 ns in two placements) is what
+the filter stage has to absorb. Stage slacks (ns)::
+
+    s1 -0.544  s2 +0.398  s3 +0.234  s4 +0.679  s5 +1.526  s6 +1.428  s7 +1.737
+    s8 +2.644  s9 +3.487  s10 +0.613 s11 +2.350 s12 +2.213 s13 +1.099 s14 +0.132
+    s23 +0.399
