@@ -21,9 +21,12 @@ tree).
 The design is **not signed off**. Figures below name the run that gave them;
 the run records in `runs/` give the commit of each. The present RTL (second
 pipeline cut, latency 24) has been placed (runs 012b and 012c, the latter a
-full `make test` from a clean clone of commit 1bff0e6); the full pass through
-the clock tree, global routing and detailed routing ran on the RTL of run 011
-(run 012a), whose stages are 1 to 1.5 ns too long for the period.
+full `make test` from a clean clone of commit 1bff0e6). The full pass ran on
+the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
+period, through the clock tree and a global route without overflow; its
+detailed route was stopped at the third iteration with 7,748 violations, nine
+tenths of them on Metal2, so no routed database, GDS or full sign-off run
+exists yet.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -42,6 +45,7 @@ the clock tree, global routing and detailed routing ran on the RTL of run 011
 | Global route overflow | none | 0 | 012a | met |
 | Scan chains | 8 within 10% | 8 of 1,621 to 1,622 flops, 4 lockup latches | 012c | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
+| Detailed routing | no violation | 7,748 after three iterations (stopped) | 012a | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
 Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
