@@ -192,17 +192,22 @@ within a point. The first cut assumed about 24 um2 a cell::
     bounding box  = 4/3 x L area                  = about 2,100 x 1,400 um
 
 The first full pass measures the real area with scan, clock trees and repair in,
-and the outline is then sized again. Utilization is always measured on the L
-core area.
+and the outline is then sized again. Run 011 measured 1.523 mm2 of cells after
+the clock tree; with 1% for the repair after global routing and the SRAMs that
+gives an L core of 3.633 mm2 and a die of 2,720 x 1,814 um. The second pipeline
+cut places 6% larger, so the outline grows again at its full pass. Utilization
+is always measured on the L core area.
 
 * The SRAMs sit in three face-to-face pairs. The pin edges of the two macros of a
-  pair face a shared channel of about 100 um, which holds the pair's capture
-  registers, hold buffers and ties. The lower macro is mirrored (MX) and the
+  pair face a shared channel of 120 um, which holds the pair's capture
+  registers, hold buffers and ties. Each pair stands 60 um from the die edge or
+  the notch at the far end of its channel, so that the channel opens at both
+  ends (run 011 overflowed over the SRAMs where a channel opened at one end). The lower macro is mirrored (MX) and the
   upper one upright (R0). No macro is rotated by 90 degrees, because their
   Metal4 supply pins must cross the Metal5 straps.
 * The channel 0 and 1 history pair is on the south edge under channels 0 and 1,
   the shape pair on the south edge west of it, and the channel 2 and 3 history
-  pair on the north edge of the upper arm, next to the notch. The macros block
+  pair on the north edge of the upper arm, near the notch. The macros block
   Metal1 to Metal4, so they stay on the outer edges, clear of the path from the
   notch corner to the west edge.
 * Channels 0, 1 and 2 are in the lower arm, channel 2 in the elbow just west of
