@@ -438,6 +438,11 @@ fail on a planted fault, and the faults are kept as the sign-off's
 * ``scripts/checks/`` hold the placed design to the floorplan and scan targets
   (``floorplan.py``), count every register's loads through buffers and
   inverters (``fanout.py``, at most 20), and shift a pattern through all eight
-  chains of the scan-inserted netlist (``scan_shift.sh``).
+  chains of the scan-inserted netlist (``scan_shift.sh``). ``stage_balance.py``
+  reads a stage report (``flow/stage_report.tcl``) and fails when the internal
+  stages of the position pipeline spread over more than 0.8 ns, and
+  ``flow/handoff_lef.py`` refuses an abstract with any shape in the notch.
   ``tests/checks/fail_once.sh`` plants one fault per check in a copy of the
-  placed database and shows each fail.
+  placed database, or gives the check a bad report or abstract, and shows each
+  fail. It was last run on run 012b's placement with the scan shift case left
+  out (that simulation takes 12 minutes), and every case failed as it should.
