@@ -12,9 +12,10 @@ quarter is left to the servo ADC.
 
 ![Placed design](doc/images/placed.png)
 
-The picture is the placed design of run 012b (the present RTL on the 2720 um
-outline, with scan chains, register clones and setup repair, before the clock
-tree).
+The picture is the placed design of run 012b (the present RTL but the shape
+address change, on the 2720 um outline, with scan chains, register clones and
+setup repair, before the clock tree), drawn by `make place-image` and reduced
+to 900 pixels with ImageMagick.
 
 ## Status
 
