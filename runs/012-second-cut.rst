@@ -59,22 +59,28 @@ pins only 0 to 0.2 ns ahead of the mean register arrival (2.35 ns).
 The RTL of run 011 cannot meet the period on this floorplan: at global route
 every stage from s1 to s9 but s7 is still 0.9 to 1.5 ns short.
 
-Detailed routing started from this global route and was still running when the
-session ended, so no routed database, GDS or sign-off run came from it. The
-router's own lines::
+Detailed routing from this global route converged to no violation in seven
+iterations and 1 h 14 min on eight threads. The router's own lines::
 
     [INFO DRT-0199]   Number of violations = 27424.     (iteration 0)
-    [INFO DRT-0199]   Number of violations = 8409.      (iteration 1)
-    [INFO DRT-0199]   Number of violations = 7748.      (iteration 2)
+    [INFO DRT-0199]   Number of violations = 8409.
+    [INFO DRT-0199]   Number of violations = 7748.
     Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
     Metal Spacing     3888      0     33     29     19
     Short             3094      1    340    128    215
+    [INFO DRT-0199]   Number of violations = 99.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO GRT-0012] Found 45 antenna violations.
 
-Each iteration took about 17 minutes on eight threads, and nine tenths of what
-is left lies on Metal2, where this run kept only half of the global-route
-reserve (0.5, against 0.65 in run 011) to relieve the SRAM channels. With the
-channels now open at both ends, the next pass goes back to 0.65 on Metal2 and
-judges the change at global route.
+The antenna repair that follows (diodes, then detailed routing again) was
+still running when the session ended, so no final database, GDS, hand-off
+view or sign-off run came from this branch. Nine tenths of the violations of
+the middle iterations lay on Metal2, where this run kept half of the
+global-route reserve (0.5, against 0.65 in run 011); with the channels open at
+both ends the next pass can go back to 0.65 on Metal2 and judge it at global
+route.
 
 012b: the second pipeline cut
 -----------------------------

@@ -24,10 +24,10 @@ the run records in `runs/` give the commit of each. The present RTL (second
 pipeline cut, latency 24) has been placed (runs 012b and 012c, the latter a
 full `make test` from a clean clone of commit 1bff0e6). The full pass ran on
 the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
-period, through the clock tree and a global route without overflow; its
-detailed route was stopped at the third iteration with 7,748 violations, nine
-tenths of them on Metal2, so no routed database, GDS or full sign-off run
-exists yet.
+period, through the clock tree, a global route without overflow and a
+detailed route that converged to no violation in 1 h 14 min; its antenna
+repair was still running when the session ended, so no final database, GDS or
+full sign-off run exists yet.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -46,7 +46,7 @@ exists yet.
 | Global route overflow | none | 0 | 012a | met |
 | Scan chains | 8 within 10% | 8 of 1,621 to 1,622 flops, 4 lockup latches | 012c | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
-| Detailed routing | no violation | 7,748 after three iterations (stopped) | 012a | open |
+| Detailed routing | no violation | 0 after seven iterations; 45 antenna violations then found, repair not finished | 012a | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
 Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
