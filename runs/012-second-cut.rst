@@ -217,3 +217,33 @@ the filter stage has to absorb. Stage slacks (ns)::
     s1 -0.544  s2 +0.398  s3 +0.234  s4 +0.679  s5 +1.526  s6 +1.428  s7 +1.737
     s8 +2.644  s9 +3.487  s10 +0.613 s11 +2.350 s12 +2.213 s13 +1.099 s14 +0.132
     s23 +0.399
+
+012d: repair bounded at 1600 moves, through CI
+----------------------------------------------
+
+On 012c's placed database, 800 more repair moves took the worst slack from
+-0.544 to -0.02 ns in 103 s, so commit 4ef93c7 bounds the repair after
+placement at 1600 moves. Run from a clean clone with ``HOME= bash .ci/run``,
+``make test`` passed in 39 minutes, and its placement reads::
+
+    FIGURE clk_servo_setup_wns_ns -0.191
+    FIGURE clk_servo_setup_tns_ns -1.62
+    FIGURE clk_servo_setup_failing_endpoints 37
+    FIGURE clk_fabric_setup_wns_ns 0.251
+    FIGURE placed_cells 77678
+    FIGURE utilization_l_core_pct 52.5
+
+    -0.191  u_decoder.reg_read_address[1]$_DFFE_PN0P_/Q -> u_registers.channel_pick[98]$_DFFE_PN0P_/D
+    -0.123  u_channel0.u_history.u_ram.u_sram/A_DOUT[34] -> u_channel0.u_history.read_capture[34]$_DFF_PN0_/D
+
+Both clocks are now within 5% of their periods at placement (-0.36 ns on
+clk_servo, -0.5 ns on clk_fabric). The stages of the position pipeline::
+
+    s1 -0.026  s2 +0.398  s3 +0.234  s4 +0.679  s5 +1.526  s6 +1.428  s7 +1.737
+    s8 +2.644  s9 +3.487  s10 +0.613 s11 +2.350 s12 +2.213 s13 +1.099 s14 +0.132
+    s23 +0.399
+
+The spread is 3.51 ns against the 0.8 ns that the routed database must meet:
+s8, s9, s11 and s12 are 2 to 3.5 ns light. Hold at the fast corner is -0.27 ns
+before the tree, which the clock-tree stage repairs. The floorplan, scan,
+fanout and early sign-off checks of CI passed on this database.

@@ -17,3 +17,4 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012b,d17a5e2 second pipeline cut (latency 24) and channel front rework,detailed placement,-0.459,-3.52,-0.266,,,1480505,77775
 012c,1bff0e6 merged design through CI (make test),detailed placement,-0.544,-4.81,-0.271,,,1481895,77689
 012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,detailed route (0 violations; antenna repair not finished),,,,0,0,,
+012d,4ef93c7 repair after placement bounded at 1600 moves (CI run),detailed placement,-0.191,-1.62,-0.271,,,1481646,77678

@@ -21,8 +21,9 @@ to 900 pixels with ImageMagick.
 
 The design is **not signed off**. Figures below name the run that gave them;
 the run records in `runs/` give the commit of each. The present RTL (second
-pipeline cut, latency 24) has been placed (runs 012b and 012c, the latter a
-full `make test` from a clean clone of commit 1bff0e6). The full pass ran on
+pipeline cut, latency 24) has been placed (runs 012b to 012d; 012c and 012d
+are full `make test` runs from clean clones, 012d of commit 4ef93c7, whose
+flow is the present one). The full pass ran on
 the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
 period, through the clock tree, a global route without overflow and a
 detailed route that converged to no violation in 1 h 14 min; its antenna
@@ -36,15 +37,15 @@ full sign-off run exists yet.
 | Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 | sign-off `mutants` | met |
 | Line / branch coverage | 90% | 100% / 99.6% | sign-off `coverage` | met |
-| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.544 ns (TNS -4.8 ns; 2 of 54 failing endpoints below -0.36 ns, both in one filter tap) | 012c (CI run of 1bff0e6) | open |
+| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.191 ns (TNS -1.6 ns, 37 endpoints) | 012d (CI run of 4ef93c7) | met at placement |
 | Setup at slow corner, clk_servo, routed | WNS 0 | -1.51 ns at global route, RTL of run 011 | 012a | open |
-| Setup at slow corner, clk_fabric | WNS 0 | +0.25 ns placed (012c), +0.77 ns at global route (012a) | 012a, 012c | met so far |
+| Setup at slow corner, clk_fabric | WNS 0 | +0.25 ns placed (012d), +0.77 ns at global route (012a) | 012a, 012d | met so far |
 | Hold at fast corner | met | -0.060 ns at global route after hold repair | 012a | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 4.0 ns (s1 -0.54, s9 +3.49) | 012c | open |
-| Register fanout after placement | at most 20 loads | 20 | 012c | met |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 3.5 ns (s1 -0.03, s9 +3.49) | 012d | open |
+| Register fanout after placement | at most 20 loads | 20 | 012d | met |
 | Utilization on the L core area | 54% +- 1 (final) | 54.2% at global route with the RTL of run 011; the present RTL places 6% larger | 012a, 012b | open |
 | Global route overflow | none | 0 | 012a | met |
-| Scan chains | 8 within 10% | 8 of 1,621 to 1,622 flops, 4 lockup latches | 012c | met at placement |
+| Scan chains | 8 within 10% | 8 of 1,621 to 1,622 flops, 4 lockup latches | 012d | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | Detailed routing | no violation | 0 after seven iterations; 45 antenna violations then found, repair not finished | 012a | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
@@ -52,8 +53,8 @@ full sign-off run exists yet.
 Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
 coverage, the floorplan and scan targets at placement, the crossing list
 (sign-off `crossings` passes on the placed database), the fanout target, and a
-global route without overflow. Open: placed timing on `clk_servo` (0.18 ns
-short on one filter tap), stage balance, the outline sized again for the present RTL, the
+global route without overflow, and placed timing within 5% of the period on
+both clocks. Open: stage balance, the outline sized again for the present RTL, the
 routed database, GDS and the whole sign-off in both modes on the present RTL,
 the SRAM clock pins early on the tree, and the hand-off views. Open items stand in `signoff/pending` with their figures.
 
