@@ -74,8 +74,9 @@ iterations and 1 h 14 min on eight threads. The router's own lines::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO GRT-0012] Found 45 antenna violations.
 
-The antenna repair that follows (diodes, then detailed routing again) was
-still running when the session ended, so no final database, GDS, hand-off
+The antenna repair that follows put in 75 diodes and routed again to no
+violation (from 1,299), then found 9 antenna violations more and put in 21
+diodes. That round was still running when the session ended, so no final database, GDS, hand-off
 view or sign-off run came from this branch. Nine tenths of the violations of
 the middle iterations lay on Metal2, where this run kept half of the
 global-route reserve (0.5, against 0.65 in run 011); with the channels open at

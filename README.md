@@ -47,16 +47,17 @@ full sign-off run exists yet.
 | Global route overflow | none | 0 | 012a | met |
 | Scan chains | 8 within 10% | 8 of 1,621 to 1,622 flops, 4 lockup latches | 012d | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
-| Detailed routing | no violation | 0 after seven iterations; 45 antenna violations then found, repair not finished | 012a | open |
+| Detailed routing | no violation | 0 after seven iterations; antenna repair (75 and 21 diodes) not finished | 012a | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
 Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
 coverage, the floorplan and scan targets at placement, the crossing list
-(sign-off `crossings` passes on the placed database), the fanout target, and a
+(sign-off `crossings` passes on the placed database), the fanout target, a
 global route without overflow, and placed timing within 5% of the period on
-both clocks. Open: stage balance, the outline sized again for the present RTL, the
-routed database, GDS and the whole sign-off in both modes on the present RTL,
-the SRAM clock pins early on the tree, and the hand-off views. Open items stand in `signoff/pending` with their figures.
+both clocks. Open: stage balance, the outline sized again for the present RTL,
+the routed database, GDS and the whole sign-off in both modes on the present
+RTL, the SRAM clock pins early on the tree, and the hand-off views. Open items
+stand in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
