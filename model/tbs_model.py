@@ -13,8 +13,8 @@ Settings = namedtuple("Settings", "enable threshold gap k coeffs")
 
 # REPORT KINDS, IN LANE PRIORITY ORDER
 POSITION, SPEED, LPOS, FRAME_ERROR = 0, 1, 2, 3
-LATENCY = {POSITION: 24, SPEED: 33, LPOS: 34}
-LATENCY_ERROR = {arith.CAUSE_BURST: 11, arith.CAUSE_IDLE: 4}
+LATENCY = {POSITION: 19, SPEED: 28, LPOS: 29}
+LATENCY_ERROR = {arith.CAUSE_BURST: 8, arith.CAUSE_IDLE: 4}
 
 # TIMING BOUNDS OF THE FABRIC SIDE
 # The fabric side is not modelled cycle by cycle. Every inbound word gets an

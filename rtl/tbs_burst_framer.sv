@@ -2,35 +2,35 @@
 module tbs_burst_framer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sample_valid,       // s0
-  input  logic        peak_found,         // s2
-  input  logic        early_peak,         // s3
-  input  logic [23:0] early_stamp,        // s3
-  input  logic [15:0] gap,                // in force for the s5 peak
-  input  logic [6:0]  early_fraction,     // s8, fraction bits 7 to 1
-  input  logic        peak_valid,         // s9
+  input  logic        sample_valid,          // s0
+  input  logic        peak_found,            // s2
+  input  logic        early_peak,            // s3
+  input  logic [23:0] early_stamp,           // s3
+  input  logic [15:0] gap,                   // in force for the s5 peak
+  input  logic [7:0]  time_low_next,         // s5, bits 7:0 of the peak's T ahead of their register
+  input  logic        peak_valid,            // s6
   input  logic [31:0] peak_time,
   input  logic [10:0] peak_amplitude,
-  output logic        record_valid,       // s10
-  output logic [47:0] record,
-  output logic        frame_done,         // s10
-  output logic        frame_closing,      // a peak that continues the open burst completes a frame
-  output logic        frame_ready,        // s12, AC and D complete
-  output logic [8:0]  ac_low,             // AC, bits 8:0 at s10
-  output logic [10:0] ac_middle,          // bits 19:9 at s11
-  output logic [9:0]  ac_top,             // bits 29:20 at s12
-  output logic [8:0]  difference_low,     // D = 2 AB - AC, signed
-  output logic [10:0] difference_middle,
-  output logic [10:0] difference_top,
-  output logic [8:0]  metric_a_low,       // signed
-  output logic [10:0] metric_a_middle,
-  output logic [10:0] metric_a_top,
-  output logic [8:0]  metric_b_low,
-  output logic [10:0] metric_b_middle,
-  output logic [10:0] metric_b_top,
-  output logic        error_valid,
-  output logic [1:0]  error_cause,
-  output logic [2:0]  error_state
+  output logic        s7_record_valid,
+  output logic [47:0] s7_record,
+  output logic        s7_frame_done,
+  output logic        frame_closing,         // a peak that continues the open burst completes a frame
+  output logic [8:0]  s7_ac_low,             // AC, bits 8:0
+  output logic [10:0] s8_ac_middle,          // bits 19:9
+  output logic [9:0]  s8_ac_top,             // bits 29:20
+  output logic [4:0]  s8_ac_shift,           // leading zeros of AC, at most 7 within its leading byte
+  output logic [8:0]  s7_difference_low,     // D = 2 AB - AC, signed
+  output logic [10:0] s8_difference_middle,
+  output logic [10:0] s8_difference_top,
+  output logic [8:0]  s7_metric_a_low,       // signed
+  output logic [10:0] s8_metric_a_middle,
+  output logic [10:0] s8_metric_a_top,
+  output logic [8:0]  s7_metric_b_low,
+  output logic [10:0] s8_metric_b_middle,
+  output logic [10:0] s8_metric_b_top,
+  output logic        s7_error_valid,
+  output logic [1:0]  s7_error_cause,
+  output logic [2:0]  s7_error_state
 );
 
   localparam logic [2:0] STATE_A = 3'd0;
@@ -74,12 +74,12 @@ module tbs_burst_framer (
 
   // GAP TEST
   // The stamp distance to the last peak is taken from the early stamp in two
-  // halves and compared with the gap at s6. The flags then wait for the
-  // fraction at s10, where the elapsed time is the stamp distance, less one
-  // when the fraction falls below the last peak's. The last stamp is kept in
-  // halves, each replaced just after its own half of the distance has read
-  // it. Peaks are at least two edges apart, so the next peak reads the new
-  // value.
+  // halves and compared with the gap at s6, where the peak's fraction is
+  // also compared with the last peak's. The burst test at s7 then takes the
+  // elapsed time as the stamp distance, less one when the fraction falls
+  // below the last peak's. The last stamp is kept in halves, each replaced
+  // just after its own half of the distance has read it. Peaks are at least
+  // two edges apart, so the next peak reads the new value.
   logic [11:0] last_stamp_low;
   logic [11:0] last_stamp_high;
   logic [12:0] distance_low;
@@ -89,12 +89,6 @@ module tbs_burst_framer (
   logic [23:0] s5_distance;
   logic        s6_gap_reached;        // distance >= gap
   logic        s6_gap_passed;         // distance - 1 >= gap
-  logic        s7_gap_reached;
-  logic        s7_gap_passed;
-  logic        s8_gap_reached;
-  logic        s8_gap_passed;
-  logic        s9_gap_reached;
-  logic        s9_gap_passed;
 
   assign distance_low = {1'b0, early_stamp[11:0]} - {1'b0, last_stamp_low};
 
@@ -108,12 +102,6 @@ module tbs_burst_framer (
       s5_distance <= '0;
       s6_gap_reached <= 1'b0;
       s6_gap_passed <= 1'b0;
-      s7_gap_reached <= 1'b0;
-      s7_gap_passed <= 1'b0;
-      s8_gap_reached <= 1'b0;
-      s8_gap_passed <= 1'b0;
-      s9_gap_reached <= 1'b0;
-      s9_gap_passed <= 1'b0;
     end else begin
       if (early_peak) begin
         last_stamp_low <= early_stamp[11:0];
@@ -127,12 +115,6 @@ module tbs_burst_framer (
       s5_distance <= {s4_stamp_high - last_stamp_high - {11'd0, s4_distance_low[12]}, s4_distance_low[11:0]};
       s6_gap_reached <= s5_distance >= {8'd0, gap};
       s6_gap_passed <= (s5_distance > {8'd0, gap}) | (s5_distance == 24'd0);
-      s7_gap_reached <= s6_gap_reached;
-      s7_gap_passed <= s6_gap_passed;
-      s8_gap_reached <= s7_gap_reached;
-      s8_gap_passed <= s7_gap_passed;
-      s9_gap_reached <= s8_gap_reached;
-      s9_gap_passed <= s8_gap_passed;
     end
   end
 
@@ -140,9 +122,9 @@ module tbs_burst_framer (
   logic [2:0]  framer_state;
   logic [2:0]  stripe_count;          // peaks in the open burst, saturated at 7, zero when none is open
   logic        previous_four;         // the burst closed before the open one had 4 stripes
-  logic [31:0] s10_time;              // T of the last peak
-  logic [10:0] s10_amplitude;
-  logic [4:0]  s10_stripe_index;
+  logic [31:0] s7_time;               // T of the last peak
+  logic [10:0] s7_amplitude;
+  logic [4:0]  s7_stripe_index;
 
   // BURST CLOSE
   logic [2:0] close_state;
@@ -242,65 +224,58 @@ module tbs_burst_framer (
     started.metric_negate = 1'b1;
   end
 
-  // S9
+  // S6
   // The state is decoded a stage ahead for both outcomes of the burst test,
-  // and the upper fraction bits are compared with the last peak's.
-  // Peaks are at least two edges apart and no idle timeout falls while one
-  // is on its way, so the state does not change between this edge and the
-  // peak's own.
-  operation_t s9_continued;
-  operation_t s9_started;
-  logic [2:0] s9_close_state;
-  logic       s9_close_error;
-  logic [2:0] s9_continued_stripe;
-  logic       s9_frame_closing;       // state C with three stripes
-  logic       s9_fraction_below;      // fraction bits 7 to 1 below the last peak's
-  logic       s9_fraction_level;      // fraction bits 7 to 1 equal
+  // and the fraction is compared with the last peak's. Peaks are at least
+  // two edges apart and no idle timeout falls while one is on its way, so
+  // the state does not change between this edge and the peak's own.
+  operation_t s6_continued;
+  operation_t s6_started;
+  logic [2:0] s6_close_state;
+  logic       s6_close_error;
+  logic [2:0] s6_continued_stripe;
+  logic       s6_frame_closing;       // state C with three stripes
+  logic       s6_fraction_below;      // bits 7:0 of T below the last peak's
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s9_continued <= '0;
-      s9_started <= '0;
-      s9_close_state <= HUNT;
-      s9_close_error <= 1'b0;
-      s9_continued_stripe <= '0;
-      s9_frame_closing <= 1'b0;
-      s9_fraction_below <= 1'b0;
-      s9_fraction_level <= 1'b0;
+      s6_continued <= '0;
+      s6_started <= '0;
+      s6_close_state <= HUNT;
+      s6_close_error <= 1'b0;
+      s6_continued_stripe <= '0;
+      s6_frame_closing <= 1'b0;
+      s6_fraction_below <= 1'b0;
     end else begin
-      s9_continued <= continued;
-      s9_started <= started;
-      s9_close_state <= close_state;
-      s9_close_error <= close_error;
-      s9_continued_stripe <= continued_stripe;
-      s9_frame_closing <= framer_state == STATE_C && stripe_count == 3'd3;
-      s9_fraction_below <= early_fraction < s10_time[7:1];
-      s9_fraction_level <= early_fraction == s10_time[7:1];
+      s6_continued <= continued;
+      s6_started <= started;
+      s6_close_state <= close_state;
+      s6_close_error <= close_error;
+      s6_continued_stripe <= continued_stripe;
+      s6_frame_closing <= framer_state == STATE_C && stripe_count == 3'd3;
+      s6_fraction_below <= time_low_next < s7_time[7:0];
     end
   end
 
   // BURST TEST
-  logic       borrow;
   logic       new_burst;
   logic [2:0] burst_state;
   logic [2:0] stripe;
   operation_t operation;
 
-  assign borrow = s9_fraction_below | s9_fraction_level & ~peak_time[0] & s10_time[0];
-  assign new_burst = (stripe_count == 3'd0) | (borrow ? s9_gap_passed : s9_gap_reached);
-  assign burst_state = new_burst ? s9_close_state : framer_state;
-  assign stripe = new_burst ? 3'd0 : s9_continued_stripe;
-  assign operation = new_burst ? s9_started : s9_continued;
+  assign new_burst = (stripe_count == 3'd0) | (s6_fraction_below ? s6_gap_passed : s6_gap_reached);
+  assign burst_state = new_burst ? s6_close_state : framer_state;
+  assign stripe = new_burst ? 3'd0 : s6_continued_stripe;
+  assign operation = new_burst ? s6_started : s6_continued;
 
   // SUMS
   // The sums are 31 bits, which holds D and the metrics as signed values
-  // and AC, because every one of them stays below 2^30 in magnitude. They
-  // advance in three chunks a stage apart, bits 8:0 at s10 with the burst
-  // test, 19:9 at s11 and 30:20 at s12, so no stage holds more than an
-  // 11-bit carry chain. The operands of chunks 1 and 2 are selected a stage
-  // ahead of their add, when the chunk of the sum that they read is already
-  // final. Each chunk register is read by the next peak only after this
-  // peak has written it.
+  // and AC, because every one of them stays below 2^30 in magnitude. Bits
+  // 8:0 advance at s7 with the burst test, and bits 30:9 at s8, where the
+  // upper 11 bits are formed for both carries out of the middle 11. The
+  // operands of s8 are selected at s7, when the sum registers that they
+  // read are already final. Each sum register is read by the next peak only
+  // after this peak has written it.
   //   first   SA, then SC - SA from stripe C0 on
   //   second  2 SB - SA, then 2 SB - SA - SC from stripe C0 on
   logic [19:0] doubled_time;          // 2T, bits 19:0
@@ -339,29 +314,36 @@ module tbs_burst_framer (
   function automatic logic [9:0] low_sum(logic [21:0] operands, logic carry_in);
     return {1'b0, operands[19:11]} + {1'b0, operands[8:0]} + {9'd0, carry_in};
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [11:0] chunk_sum(logic [21:0] operands, logic carry_in);
     return {1'b0, operands[21:11]} + {1'b0, operands[10:0]} + {11'd0, carry_in};
   endfunction
 
-  logic [8:0]  s10_first_low;
-  logic [8:0]  s10_second_low;
-  logic [8:0]  s10_metric_a_low;
-  logic [8:0]  s10_metric_b_low;
-  logic [10:0] s11_first_middle;
-  logic [10:0] s11_second_middle;
-  logic [10:0] s11_metric_a_middle;
-  logic [10:0] s11_metric_b_middle;
-  logic [10:0] s12_first_top;
-  logic [10:0] s12_second_top;
-  logic [10:0] s12_metric_a_top;
-  logic [10:0] s12_metric_b_top;
+  // Bits 30:9 as {top, middle}, the top picked by the middle's carry out
+  function automatic logic [21:0] upper_sum(logic [21:0] middle_operands, logic [21:0] top_operands,
+                                            logic carry_in);
+    logic [11:0] middle;
+    logic [11:0] top_plain;
+    logic [11:0] top_carried;
+    middle = chunk_sum(middle_operands, carry_in);
+    top_plain = chunk_sum(top_operands, 1'b0);
+    top_carried = chunk_sum(top_operands, 1'b1);
+    return {middle[11] ? top_carried[10:0] : top_plain[10:0], middle[10:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+
+  logic [8:0]  s7_first_low;
+  logic [8:0]  s7_second_low;
+  logic [10:0] s8_first_middle;
+  logic [10:0] s8_second_middle;
+  logic [10:0] s8_first_top;
+  logic [10:0] s8_second_top;
 
   assign doubled_time = {peak_time[18:0], 1'b0};
-  assign doubled_top = s10_time[29:19];
+  assign doubled_top = peak_time[29:19];
 
-  // Chunk 0 for both outcomes, new_burst picks one at the end
+  // Bits 8:0 for both outcomes, new_burst picks one at the end
   logic [9:0] first_continued;
   logic [9:0] first_started;
   logic [9:0] second_continued;
@@ -372,21 +354,21 @@ module tbs_burst_framer (
   logic [9:0] second_low;
   logic [9:0] metric_low;
 
-  assign first_continued = low_sum(first_operands(s9_continued, {2'd0, s10_first_low}, {2'd0, peak_time[8:0]}),
+  assign first_continued = low_sum(first_operands(s6_continued, {2'd0, s7_first_low}, {2'd0, peak_time[8:0]}),
                                    1'b0);
-  assign first_started = low_sum(first_operands(s9_started, {2'd0, s10_first_low}, {2'd0, peak_time[8:0]}),
-                                 s9_started.first_invert);
-  assign second_continued = low_sum(second_operands(s9_continued, {2'd0, s10_first_low}, {2'd0, s10_second_low},
+  assign first_started = low_sum(first_operands(s6_started, {2'd0, s7_first_low}, {2'd0, peak_time[8:0]}),
+                                 s6_started.first_invert);
+  assign second_continued = low_sum(second_operands(s6_continued, {2'd0, s7_first_low}, {2'd0, s7_second_low},
                                                     {2'd0, peak_time[8:0]}, {2'd0, doubled_time[8:0]}),
-                                    ~s9_continued.second_double);
-  assign second_started = low_sum(second_operands(s9_started, {2'd0, s10_first_low}, {2'd0, s10_second_low},
+                                    ~s6_continued.second_double);
+  assign second_started = low_sum(second_operands(s6_started, {2'd0, s7_first_low}, {2'd0, s7_second_low},
                                                   {2'd0, peak_time[8:0]}, {2'd0, doubled_time[8:0]}),
                                   1'b1);
-  assign metric_continued = low_sum(metric_operands(s9_continued, {2'd0, s10_metric_a_low},
-                                                    {2'd0, s10_metric_b_low}, {2'd0, peak_time[8:0]},
+  assign metric_continued = low_sum(metric_operands(s6_continued, {2'd0, s7_metric_a_low},
+                                                    {2'd0, s7_metric_b_low}, {2'd0, peak_time[8:0]},
                                                     {2'd0, doubled_time[8:0]}),
-                                    s9_continued.metric_negate);
-  assign metric_started = low_sum(metric_operands(s9_started, {2'd0, s10_metric_a_low}, {2'd0, s10_metric_b_low},
+                                    s6_continued.metric_negate);
+  assign metric_started = low_sum(metric_operands(s6_started, {2'd0, s7_metric_a_low}, {2'd0, s7_metric_b_low},
                                                   {2'd0, peak_time[8:0]}, {2'd0, doubled_time[8:0]}),
                                   1'b1);
 
@@ -394,38 +376,25 @@ module tbs_burst_framer (
   assign second_low = new_burst ? second_started : second_continued;
   assign metric_low = new_burst ? metric_started : metric_continued;
 
-  // Chunks 1 and 2
-  logic        s10_peak;
-  operation_t  s10_operation;
-  logic [21:0] s10_first_operands;
-  logic [21:0] s10_second_operands;
-  logic [21:0] s10_metric_operands;
-  logic        s10_first_carry;
-  logic        s10_second_carry;
-  logic        s10_metric_carry;
-  logic        s11_peak;
-  logic [3:0]  s11_update;            // first, second, metric A, metric B
-  logic [21:0] s11_first_operands;
-  logic [21:0] s11_second_operands;
-  logic [21:0] s11_metric_operands;
-  logic        s11_first_carry;
-  logic        s11_second_carry;
-  logic        s11_metric_carry;
-  logic [11:0] first_middle;
-  logic [11:0] second_middle;
-  logic [11:0] metric_middle;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] first_top;
-  logic [11:0] second_top;
-  logic [11:0] metric_top;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Bits 30:9
+  logic        s7_peak;
+  logic [3:0]  s7_update;             // first, second, metric A, metric B
+  logic [21:0] s7_first_middle_operands;
+  logic [21:0] s7_second_middle_operands;
+  logic [21:0] s7_metric_middle_operands;
+  logic [21:0] s7_first_top_operands;
+  logic [21:0] s7_second_top_operands;
+  logic [21:0] s7_metric_top_operands;
+  logic        s7_first_carry;
+  logic        s7_second_carry;
+  logic        s7_metric_carry;
+  logic [21:0] first_upper;
+  logic [21:0] second_upper;
+  logic [21:0] metric_upper;
 
-  assign first_middle = chunk_sum(s10_first_operands, s10_first_carry);
-  assign second_middle = chunk_sum(s10_second_operands, s10_second_carry);
-  assign metric_middle = chunk_sum(s10_metric_operands, s10_metric_carry);
-  assign first_top = chunk_sum(s11_first_operands, s11_first_carry);
-  assign second_top = chunk_sum(s11_second_operands, s11_second_carry);
-  assign metric_top = chunk_sum(s11_metric_operands, s11_metric_carry);
+  assign first_upper = upper_sum(s7_first_middle_operands, s7_first_top_operands, s7_first_carry);
+  assign second_upper = upper_sum(s7_second_middle_operands, s7_second_top_operands, s7_second_carry);
+  assign metric_upper = upper_sum(s7_metric_middle_operands, s7_metric_top_operands, s7_metric_carry);
 
   // FRAME STAGE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -433,33 +402,33 @@ module tbs_burst_framer (
       framer_state <= HUNT;
       stripe_count <= '0;
       previous_four <= 1'b0;
-      s10_time <= '0;
-      s10_amplitude <= '0;
-      s10_stripe_index <= '0;
-      s10_first_low <= '0;
-      s10_second_low <= '0;
-      s10_metric_a_low <= '0;
-      s10_metric_b_low <= '0;
+      s7_time <= '0;
+      s7_amplitude <= '0;
+      s7_stripe_index <= '0;
+      s7_first_low <= '0;
+      s7_second_low <= '0;
+      s7_metric_a_low <= '0;
+      s7_metric_b_low <= '0;
     end else if (peak_valid) begin
       framer_state <= burst_state;
       stripe_count <= new_burst ? 3'd1 : (stripe_count == 3'd7 ? 3'd7 : stripe_count + 3'd1);
       if (new_burst) begin
         previous_four <= stripe_count == 3'd4;
       end
-      s10_time <= peak_time;
-      s10_amplitude <= peak_amplitude;
-      s10_stripe_index <= burst_state == HUNT ? 5'd31 : {burst_state[1:0], stripe};
+      s7_time <= peak_time;
+      s7_amplitude <= peak_amplitude;
+      s7_stripe_index <= burst_state == HUNT ? 5'd31 : {burst_state[1:0], stripe};
       if (operation.first_update) begin
-        s10_first_low <= first_low[8:0];
+        s7_first_low <= first_low[8:0];
       end
       if (operation.second_update) begin
-        s10_second_low <= second_low[8:0];
+        s7_second_low <= second_low[8:0];
       end
       if (operation.metric_update_a) begin
-        s10_metric_a_low <= metric_low[8:0];
+        s7_metric_a_low <= metric_low[8:0];
       end
       if (operation.metric_update_b) begin
-        s10_metric_b_low <= metric_low[8:0];
+        s7_metric_b_low <= metric_low[8:0];
       end
     end else if (idle_timeout) begin
       framer_state <= HUNT;
@@ -468,140 +437,137 @@ module tbs_burst_framer (
     end
   end
 
-  // The operands, the operation and the carries of a chunk are read only in
-  // the cycle after they load, so they load at every edge.
+  // The operands, the updates and the carries of s8 are read only in the
+  // cycle after they load, so they load at every edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s10_operation <= '0;
-      s10_first_operands <= '0;
-      s10_second_operands <= '0;
-      s10_metric_operands <= '0;
-      s10_first_carry <= 1'b0;
-      s10_second_carry <= 1'b0;
-      s10_metric_carry <= 1'b0;
-      s11_update <= '0;
-      s11_first_operands <= '0;
-      s11_second_operands <= '0;
-      s11_metric_operands <= '0;
-      s11_first_carry <= 1'b0;
-      s11_second_carry <= 1'b0;
-      s11_metric_carry <= 1'b0;
+      s7_update <= '0;
+      s7_first_middle_operands <= '0;
+      s7_second_middle_operands <= '0;
+      s7_metric_middle_operands <= '0;
+      s7_first_top_operands <= '0;
+      s7_second_top_operands <= '0;
+      s7_metric_top_operands <= '0;
+      s7_first_carry <= 1'b0;
+      s7_second_carry <= 1'b0;
+      s7_metric_carry <= 1'b0;
     end else begin
-      s10_operation <= operation;
-      s10_first_operands <= first_operands(operation, s11_first_middle, peak_time[19:9]);
-      s10_second_operands <= second_operands(operation, s11_first_middle, s11_second_middle, peak_time[19:9],
-                                             doubled_time[19:9]);
-      s10_metric_operands <= metric_operands(operation, s11_metric_a_middle, s11_metric_b_middle,
-                                             peak_time[19:9], doubled_time[19:9]);
-      s10_first_carry <= first_low[9];
-      s10_second_carry <= second_low[9];
-      s10_metric_carry <= metric_low[9];
-      s11_update <= {s10_operation.first_update, s10_operation.second_update,
-                     s10_operation.metric_update_a, s10_operation.metric_update_b};
-      s11_first_operands <= first_operands(s10_operation, s12_first_top, s10_time[30:20]);
-      s11_second_operands <= second_operands(s10_operation, s12_first_top, s12_second_top, s10_time[30:20],
-                                             doubled_top);
-      s11_metric_operands <= metric_operands(s10_operation, s12_metric_a_top, s12_metric_b_top,
-                                             s10_time[30:20], doubled_top);
-      s11_first_carry <= first_middle[11];
-      s11_second_carry <= second_middle[11];
-      s11_metric_carry <= metric_middle[11];
+      s7_update <= {operation.first_update, operation.second_update, operation.metric_update_a,
+                    operation.metric_update_b};
+      s7_first_middle_operands <= first_operands(operation, s8_first_middle, peak_time[19:9]);
+      s7_second_middle_operands <= second_operands(operation, s8_first_middle, s8_second_middle,
+                                                   peak_time[19:9], doubled_time[19:9]);
+      s7_metric_middle_operands <= metric_operands(operation, s8_metric_a_middle, s8_metric_b_middle,
+                                                   peak_time[19:9], doubled_time[19:9]);
+      s7_first_top_operands <= first_operands(operation, s8_first_top, peak_time[30:20]);
+      s7_second_top_operands <= second_operands(operation, s8_first_top, s8_second_top, peak_time[30:20],
+                                                doubled_top);
+      s7_metric_top_operands <= metric_operands(operation, s8_metric_a_top, s8_metric_b_top,
+                                                peak_time[30:20], doubled_top);
+      s7_first_carry <= first_low[9];
+      s7_second_carry <= second_low[9];
+      s7_metric_carry <= metric_low[9];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s11_peak <= 1'b0;
-      s11_first_middle <= '0;
-      s11_second_middle <= '0;
-      s11_metric_a_middle <= '0;
-      s11_metric_b_middle <= '0;
-      s12_first_top <= '0;
-      s12_second_top <= '0;
-      s12_metric_a_top <= '0;
-      s12_metric_b_top <= '0;
+      s8_first_middle <= '0;
+      s8_second_middle <= '0;
+      s8_metric_a_middle <= '0;
+      s8_metric_b_middle <= '0;
+      s8_first_top <= '0;
+      s8_second_top <= '0;
+      s8_metric_a_top <= '0;
+      s8_metric_b_top <= '0;
+    end else if (s7_peak) begin
+      if (s7_update[3]) begin
+        {s8_first_top, s8_first_middle} <= first_upper;
+      end
+      if (s7_update[2]) begin
+        {s8_second_top, s8_second_middle} <= second_upper;
+      end
+      if (s7_update[1]) begin
+        {s8_metric_a_top, s8_metric_a_middle} <= metric_upper;
+      end
+      if (s7_update[0]) begin
+        {s8_metric_b_top, s8_metric_b_middle} <= metric_upper;
+      end
+    end
+  end
+
+  // AC SHIFT
+  // The leading zeros of AC are counted from the sum as it is formed, a
+  // whole byte at a time and then within the leading byte, at most 7 there.
+  // Only the edge that completes the frame matters, and its peak always
+  // updates AC.
+  logic [29:0] ac_next;
+  logic [1:0]  coarse;
+  logic [7:0]  leading_byte;
+  logic [2:0]  fine;
+
+  assign ac_next = {first_upper[20:11], first_upper[10:0], s7_first_low};
+
+  always_comb begin
+    if (ac_next[29:22] != 8'd0) begin
+      coarse = 2'd0;
+      leading_byte = ac_next[29:22];
+    end else if (ac_next[21:14] != 8'd0) begin
+      coarse = 2'd1;
+      leading_byte = ac_next[21:14];
+    end else if (ac_next[13:6] != 8'd0) begin
+      coarse = 2'd2;
+      leading_byte = ac_next[13:6];
     end else begin
-      s11_peak <= s10_peak;
-      if (s10_peak) begin
-        if (s10_operation.first_update) begin
-          s11_first_middle <= first_middle[10:0];
-        end
-        if (s10_operation.second_update) begin
-          s11_second_middle <= second_middle[10:0];
-        end
-        if (s10_operation.metric_update_a) begin
-          s11_metric_a_middle <= metric_middle[10:0];
-        end
-        if (s10_operation.metric_update_b) begin
-          s11_metric_b_middle <= metric_middle[10:0];
-        end
+      coarse = 2'd3;
+      leading_byte = {ac_next[5:0], 2'b00};
+    end
+    fine = 3'd7;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (leading_byte[bit_index]) begin
+        fine = 3'(7 - bit_index);
       end
-      if (s11_peak) begin
-        if (s11_update[3]) begin
-          s12_first_top <= first_top[10:0];
-        end
-        if (s11_update[2]) begin
-          s12_second_top <= second_top[10:0];
-        end
-        if (s11_update[1]) begin
-          s12_metric_a_top <= metric_top[10:0];
-        end
-        if (s11_update[0]) begin
-          s12_metric_b_top <= metric_top[10:0];
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s8_ac_shift <= '0;
+    end else begin
+      s8_ac_shift <= {coarse, fine};
     end
   end
 
   // PULSES
-  logic       s10_frame_done;
-  logic       s10_error;
-  logic [1:0] s10_error_cause;
-  logic [2:0] s10_error_state;
-  logic       s11_frame_done;
-  logic       s12_frame_done;
+  logic       s7_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s10_peak <= 1'b0;
-      s10_frame_done <= 1'b0;
-      s10_error <= 1'b0;
-      s10_error_cause <= '0;
-      s10_error_state <= '0;
-      s11_frame_done <= 1'b0;
-      s12_frame_done <= 1'b0;
+      s7_peak <= 1'b0;
+      s7_frame_done <= 1'b0;
+      s7_error <= 1'b0;
+      s7_error_cause <= '0;
+      s7_error_state <= '0;
     end else begin
-      s10_peak <= peak_valid;
-      s10_frame_done <= peak_valid & ~new_burst & s9_frame_closing;
-      s10_error <= peak_valid ? new_burst & s9_close_error : idle_timeout & (framer_state != HUNT);
+      s7_peak <= peak_valid;
+      s7_frame_done <= peak_valid & ~new_burst & s6_frame_closing;
+      s7_error <= peak_valid ? new_burst & s6_close_error : idle_timeout & (framer_state != HUNT);
       if (peak_valid || idle_timeout) begin
-        s10_error_cause <= peak_valid ? 2'b01 : 2'b10;
-        s10_error_state <= framer_state;
+        s7_error_cause <= peak_valid ? 2'b01 : 2'b10;
+        s7_error_state <= framer_state;
       end
-      s11_frame_done <= s10_frame_done;
-      s12_frame_done <= s11_frame_done;
     end
   end
 
-  assign record_valid = s10_peak;
-  assign record = {s10_time, s10_amplitude, s10_stripe_index};
-  assign frame_done = s10_frame_done;
+  assign s7_record_valid = s7_peak;
+  assign s7_record = {s7_time, s7_amplitude, s7_stripe_index};
   assign frame_closing = framer_state == STATE_C && stripe_count == 3'd3;
-  assign frame_ready = s12_frame_done;
-  assign ac_low = s10_first_low;
-  assign ac_middle = s11_first_middle;
-  assign ac_top = s12_first_top[9:0];
-  assign difference_low = s10_second_low;
-  assign difference_middle = s11_second_middle;
-  assign difference_top = s12_second_top;
-  assign metric_a_low = s10_metric_a_low;
-  assign metric_a_middle = s11_metric_a_middle;
-  assign metric_a_top = s12_metric_a_top;
-  assign metric_b_low = s10_metric_b_low;
-  assign metric_b_middle = s11_metric_b_middle;
-  assign metric_b_top = s12_metric_b_top;
-  assign error_valid = s10_error;
-  assign error_cause = s10_error_cause;
-  assign error_state = s10_error_state;
+  assign s7_ac_low = s7_first_low;
+  assign s8_ac_middle = s8_first_middle;
+  assign s8_ac_top = s8_first_top[9:0];
+  assign s7_difference_low = s7_second_low;
+  assign s8_difference_middle = s8_second_middle;
+  assign s8_difference_top = s8_second_top;
+  assign s7_error_valid = s7_error;
 
 endmodule

@@ -121,10 +121,9 @@ module tbs_channel #(
   // The coefficients load on the edge before the landing sample can reach
   // s0, and the landing sample is taken by the shadow enable. Every other copy
   // switches once that sample is in s0: enable and threshold at the next edge,
-  // the gap four edges later (gap test) and K seven (speed operands). K is
-  // copied at the last edge of the pending window, before a new shadow write
-  // lands.
-  logic [6:0] land_delay;
+  // the gap and K four edges later (gap test and speed operands), well inside
+  // the pending window.
+  logic [3:0] land_delay;
   logic       taken;
 
   assign taken = land ? shadow_enable : (s0_valid & active_enable);
@@ -137,15 +136,13 @@ module tbs_channel #(
       active_gap <= '0;
       active_k <= '0;
     end else begin
-      land_delay <= {land_delay[5:0], land};
+      land_delay <= {land_delay[2:0], land};
       if (land) begin
         active_enable <= shadow_enable;
         active_threshold <= shadow_threshold;
       end
       if (land_delay[3]) begin
         active_gap <= shadow_gap;
-      end
-      if (land_delay[6]) begin
         active_k <= shadow_k;
       end
     end
@@ -178,11 +175,11 @@ module tbs_channel #(
   logic        s2_peak_found;
   logic        s3_early_peak;
   logic [23:0] s3_early_stamp;
-  logic        s8_late_peak;
-  logic [6:0]  s8_early_fraction;
-  logic        s9_peak_valid;
-  logic [31:0] s9_peak_time;
-  logic [10:0] s9_peak_amplitude;
+  logic        s5_late_peak;
+  logic [7:0]  time_low_next;
+  logic        s6_peak_valid;
+  logic [31:0] s6_peak_time;
+  logic [10:0] s6_peak_amplitude;
 
   tbs_peak_detector u_peak (
     .clk             (clk_servo),
@@ -193,37 +190,37 @@ module tbs_channel #(
     .y_before        (s1_y_before),
     .index_last      (s1_index_last),
     .threshold       (active_threshold),
-    .peak_found      (s2_peak_found),
-    .early_peak      (s3_early_peak),
-    .early_stamp     (s3_early_stamp),
-    .late_peak       (s8_late_peak),
-    .early_fraction  (s8_early_fraction),
-    .peak_valid      (s9_peak_valid),
-    .peak_time       (s9_peak_time),
-    .peak_amplitude  (s9_peak_amplitude)
+    .s2_peak_found   (s2_peak_found),
+    .s3_early_peak   (s3_early_peak),
+    .s3_early_stamp  (s3_early_stamp),
+    .s5_late_peak    (s5_late_peak),
+    .time_low_next   (time_low_next),
+    .s6_peak_valid   (s6_peak_valid),
+    .s6_peak_time    (s6_peak_time),
+    .s6_peak_amplitude (s6_peak_amplitude)
   );
 
   // BURST FRAMER
-  logic        s10_record_valid;
-  logic [47:0] s10_record;
-  logic        s10_frame_done;
+  logic        s7_record_valid;
+  logic [47:0] s7_record;
+  logic        s7_frame_done;
   logic        frame_closing;
-  logic        s12_frame_ready;
-  logic [8:0]  s10_ac_low;
-  logic [10:0] s11_ac_middle;
-  logic [9:0]  s12_ac_top;
-  logic [8:0]  s10_difference_low;
-  logic [10:0] s11_difference_middle;
-  logic [10:0] s12_difference_top;
-  logic [8:0]  s10_metric_a_low;
-  logic [10:0] s11_metric_a_middle;
-  logic [10:0] s12_metric_a_top;
-  logic [8:0]  s10_metric_b_low;
-  logic [10:0] s11_metric_b_middle;
-  logic [10:0] s12_metric_b_top;
-  logic        s10_error_valid;
-  logic [1:0]  s10_error_cause;
-  logic [2:0]  s10_error_state;
+  logic [8:0]  s7_ac_low;
+  logic [10:0] s8_ac_middle;
+  logic [9:0]  s8_ac_top;
+  logic [4:0]  s8_ac_shift;
+  logic [8:0]  s7_difference_low;
+  logic [10:0] s8_difference_middle;
+  logic [10:0] s8_difference_top;
+  logic [8:0]  s7_metric_a_low;
+  logic [10:0] s8_metric_a_middle;
+  logic [10:0] s8_metric_a_top;
+  logic [8:0]  s7_metric_b_low;
+  logic [10:0] s8_metric_b_middle;
+  logic [10:0] s8_metric_b_top;
+  logic        s7_error_valid;
+  logic [1:0]  s7_error_cause;
+  logic [2:0]  s7_error_state;
 
   tbs_burst_framer u_framer (
     .clk               (clk_servo),
@@ -233,52 +230,53 @@ module tbs_channel #(
     .early_peak        (s3_early_peak),
     .early_stamp       (s3_early_stamp),
     .gap               (active_gap),
-    .early_fraction    (s8_early_fraction),
-    .peak_valid        (s9_peak_valid),
-    .peak_time         (s9_peak_time),
-    .peak_amplitude    (s9_peak_amplitude),
-    .record_valid      (s10_record_valid),
-    .record            (s10_record),
-    .frame_done        (s10_frame_done),
+    .time_low_next     (time_low_next),
+    .peak_valid        (s6_peak_valid),
+    .peak_time         (s6_peak_time),
+    .peak_amplitude    (s6_peak_amplitude),
+    .s7_record_valid   (s7_record_valid),
+    .s7_record         (s7_record),
+    .s7_frame_done     (s7_frame_done),
     .frame_closing     (frame_closing),
-    .frame_ready       (s12_frame_ready),
-    .ac_low            (s10_ac_low),
-    .ac_middle         (s11_ac_middle),
-    .ac_top            (s12_ac_top),
-    .difference_low    (s10_difference_low),
-    .difference_middle (s11_difference_middle),
-    .difference_top    (s12_difference_top),
-    .metric_a_low      (s10_metric_a_low),
-    .metric_a_middle   (s11_metric_a_middle),
-    .metric_a_top      (s12_metric_a_top),
-    .metric_b_low      (s10_metric_b_low),
-    .metric_b_middle   (s11_metric_b_middle),
-    .metric_b_top      (s12_metric_b_top),
-    .error_valid       (s10_error_valid),
-    .error_cause       (s10_error_cause),
-    .error_state       (s10_error_state)
+    .s7_ac_low         (s7_ac_low),
+    .s8_ac_middle      (s8_ac_middle),
+    .s8_ac_top         (s8_ac_top),
+    .s8_ac_shift       (s8_ac_shift),
+    .s7_difference_low (s7_difference_low),
+    .s8_difference_middle (s8_difference_middle),
+    .s8_difference_top (s8_difference_top),
+    .s7_metric_a_low   (s7_metric_a_low),
+    .s8_metric_a_middle (s8_metric_a_middle),
+    .s8_metric_a_top   (s8_metric_a_top),
+    .s7_metric_b_low   (s7_metric_b_low),
+    .s8_metric_b_middle (s8_metric_b_middle),
+    .s8_metric_b_top   (s8_metric_b_top),
+    .s7_error_valid    (s7_error_valid),
+    .s7_error_cause    (s7_error_cause),
+    .s7_error_state    (s7_error_state)
   );
 
   // RATIO DIVIDER
-  // K is taken while the C3 peak is at s8, when the framer already knows
+  // K is taken while the C3 peak is at s5, when the framer already knows
   // whether that peak can complete the frame.
-  logic        s23_position_valid;
+  logic        s18_position_valid;
   logic        speed_valid;
-  logic [15:0] s23_result;
-  logic        s23_result_saturated;
+  logic [15:0] s18_result;
+  logic        s18_result_saturated;
 
   tbs_ratio_divider u_ratio (
     .clk              (clk_servo),
     .rst_n            (rst_servo_n),
-    .frame_ready      (s12_frame_ready),
-    .frame_ac         ({s12_ac_top, s11_ac_middle, s10_ac_low}),
-    .frame_difference ({s12_difference_top, s11_difference_middle, s10_difference_low}),
+    .frame_done       (s7_frame_done),
+    .frame_ac         ({s8_ac_top, s8_ac_middle, s7_ac_low}),
+    .frame_difference ({s8_difference_top, s8_difference_middle, s7_difference_low}),
+    .ac_shift         (s8_ac_shift),
     .speed_constant   (active_k),
-    .speed_capture    (s8_late_peak & frame_closing),
-    .position_valid   (s23_position_valid),
+    .speed_capture    (s5_late_peak & frame_closing),
+    .s18_position_valid (s18_position_valid),
     .speed_valid      (speed_valid),
-    .result           (s23_result),
-    .result_saturated (s23_result_saturated)
+    .s18_result_word  (s18_result),
+    .s18_result_saturated (s18_result_saturated)
   );
 
   // LPOS DETECTOR
@@ -288,10 +286,10 @@ module tbs_channel #(
   tbs_lpos_viterbi u_lpos (
     .clk         (clk_servo),
     .rst_n       (rst_servo_n),
-    .frame_done  (s10_frame_done),
-    .frame_error (s10_error_valid),
-    .metric_a    ({s12_metric_a_top, s11_metric_a_middle, s10_metric_a_low}),
-    .metric_b    ({s12_metric_b_top, s11_metric_b_middle, s10_metric_b_low}),
+    .frame_done  (s7_frame_done),
+    .frame_error (s7_error_valid),
+    .metric_a    ({s8_metric_a_top, s8_metric_a_middle, s7_metric_a_low}),
+    .metric_b    ({s8_metric_b_top, s8_metric_b_middle, s7_metric_b_low}),
     .lpos_valid  (lpos_valid),
     .lpos_word   (lpos_word)
   );
@@ -301,8 +299,8 @@ module tbs_channel #(
     .clk          (clk_servo),
     .rst_n        (rst_servo_n),
     .scan_enable  (scan_enable),
-    .record_valid (s10_record_valid),
-    .record       (s10_record),
+    .record_valid (s7_record_valid),
+    .record       (s7_record),
     .read_request (history_read_request),
     .read_slot    (history_read_slot),
     .read_grant   (history_read_grant),
@@ -322,17 +320,17 @@ module tbs_channel #(
     .clk                (clk_servo),
     .rst_n              (rst_servo_n),
     .time_counter       (time_counter),
-    .position_valid     (s23_position_valid),
-    .position           (s23_result),
-    .position_saturated (s23_result_saturated),
+    .position_valid     (s18_position_valid),
+    .position           (s18_result),
+    .position_saturated (s18_result_saturated),
     .speed_valid        (speed_valid),
-    .speed              (s23_result),
-    .speed_saturated    (s23_result_saturated),
+    .speed              (s18_result),
+    .speed_saturated    (s18_result_saturated),
     .lpos_valid         (lpos_valid),
     .lpos_word          (lpos_word),
-    .error_valid        (s10_error_valid),
-    .error_cause        (s10_error_cause),
-    .error_state        (s10_error_state),
+    .error_valid        (s7_error_valid),
+    .error_cause        (s7_error_cause),
+    .error_state        (s7_error_state),
     .lane_halt          (lane_halt),
     .lane_full          (lane_full),
     .lane_write_valid   (lane_write_valid),
@@ -368,19 +366,19 @@ module tbs_channel #(
       if (drop_event && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;
       end
-      if (s10_frame_done && frame_count != 16'hFFFF) begin
+      if (s7_frame_done && frame_count != 16'hFFFF) begin
         frame_count <= frame_count + 16'd1;
       end
-      if (s10_error_valid && frame_error_count != 16'hFFFF) begin
+      if (s7_error_valid && frame_error_count != 16'hFFFF) begin
         frame_error_count <= frame_error_count + 16'd1;
       end
-      if (s10_record_valid) begin
+      if (s7_record_valid) begin
         peak_count <= peak_count + 16'd1;
       end
     end
   end
 
   assign overflow_event = drop_event;
-  assign frame_error_event = s10_error_valid;
+  assign frame_error_event = s7_error_valid;
 
 endmodule

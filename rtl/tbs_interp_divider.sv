@@ -1,4 +1,4 @@
-// Pipelined restoring divider for the peak fraction, one quotient bit a stage.
+// Pipelined restoring divider for the peak fraction, bits 7 and 6 singly, then two a stage.
 module tbs_interp_divider (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,8 +8,8 @@ module tbs_interp_divider (
   input  logic [29:0] falling_remainder,   // s2, remainder after bit 7 if it is zero, split
   input  logic [29:0] rising_trial,        // s2, trial difference of bit 6 if bit 7 is one, split
   input  logic [29:0] falling_trial,       // s2, trial difference of bit 6 if bit 7 is zero, split
-  output logic [6:0]  quotient_early,      // s8, quotient bits 7 to 1
-  output logic [7:0]  quotient             // s9, floor(256 a / s)
+  output logic [7:0]  quotient_next,       // s5, floor(256 a / s) ahead of its register
+  output logic [7:0]  s6_quotient
 );
 
   // SUMS
@@ -21,49 +21,63 @@ module tbs_interp_divider (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // A 10-bit sum that forms its upper five bits for both carries and picks
-  // one, because the mapper folds a plain adder of this width back into a
-  // ripple chain.
-  function automatic logic [9:0] select_sum(logic [9:0] x, logic [9:0] y, logic carry_in);
-    logic [5:0] low;
-    logic [4:0] high_plain;
-    logic [4:0] high_carried;
-    low = {1'b0, x[4:0]} + {1'b0, y[4:0]} + {5'd0, carry_in};
-    high_plain = x[9:5] + y[9:5];
-    high_carried = x[9:5] + y[9:5] + 5'd1;
-    return {low[5] ? high_carried : high_plain, low[4:0]};
+  // A 22-bit sum whose upper 11 bits are formed for both carries and picked
+  // by the carry out of the lower 11, because the mapper folds a plain adder
+  // of this width back into a ripple chain.
+  function automatic logic [21:0] select_sum(logic [21:0] x, logic [21:0] y, logic carry_in);
+    logic [11:0] low;
+    logic [10:0] high_plain;
+    logic [10:0] high_carried;
+    low = {1'b0, x[10:0]} + {1'b0, y[10:0]} + {11'd0, carry_in};
+    high_plain = x[21:11] + y[21:11];
+    high_carried = x[21:11] + y[21:11] + 11'd1;
+    return {low[11] ? high_carried : high_plain, low[10:0]};
   endfunction
 
-  // The low half of the next row's trial difference, from the low bits of
-  // 2T or 4R
-  function automatic logic [10:0] next_low(logic [9:0] doubled_value, logic [9:0] span_low);
-    return {1'b0, doubled_value} + {1'b0, ~span_low} + 11'd1;
-  endfunction
-
-  // ROW
-  // One restoring row. The trial difference T = 2R - s is 20 bits, and its
-  // low half is formed a stage ahead for both outcomes of the row before,
-  // so a stage holds one 10-bit carry chain. The remainder stays below s,
-  // so 19 bits hold it, and 2R below 2^19 when the bit is zero.
+  // RADIX-4 ROW
+  // Two restoring rows at once. The differences 4R - s, 4R - 2s and 4R - 3s
+  // are formed side by side, and the largest multiple that leaves no borrow
+  // gives the two bits. 3s enters as ~s + ~2s + 2 through one carry-save
+  // level. The remainder stays below s, so 19 bits hold it.
   typedef struct packed {
     logic [18:0] remainder;
-    logic [10:0] trial;                    // low half of the next T with its carry
-    logic        bit_value;
+    logic [1:0]  bits;
   } row_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic row_t divide_row(logic [18:0] remainder_value, logic [10:0] trial_value,
-                                      logic [18:0] span_value);
-    logic [9:0] trial_high;
-    row_t       result;
-    trial_high = select_sum(remainder_value[18:9], ~{1'b0, span_value[18:10]}, trial_value[10]);
-    result.bit_value = ~trial_high[9];
-    if (result.bit_value) begin
-      result.remainder = {trial_high[8:0], trial_value[9:0]};
-      result.trial = next_low({trial_value[8:0], 1'b0}, span_value[9:0]);
+  function automatic row_t divide_pair(logic [18:0] remainder_value, logic [18:0] span_value);
+    logic [21:0] four;
+    logic [21:0] single;
+    logic [21:0] double;
+    logic [21:0] triple_sum;
+    logic [21:0] triple_carry;
+    logic [21:0] less_single;
+    logic [21:0] less_double;
+    logic [21:0] less_triple;
+    logic        take_single;
+    logic        take_double;
+    logic        take_triple;
+    row_t        result;
+    four = {1'b0, remainder_value, 2'b00};
+    single = ~{3'b000, span_value};
+    double = ~{2'b00, span_value, 1'b0};
+    triple_sum = four ^ single ^ double;
+    triple_carry = {four[20:0] & single[20:0] | four[20:0] & double[20:0] | single[20:0] & double[20:0], 1'b1};
+    less_single = select_sum(four, single, 1'b1);
+    less_double = select_sum(four, double, 1'b1);
+    less_triple = select_sum(triple_sum, triple_carry, 1'b1);
+    take_single = ~less_single[21];
+    take_double = ~less_double[21];
+    take_triple = ~less_triple[21];
+    result.bits = {take_double, take_triple | take_single & ~take_double};
+    if (take_triple) begin
+      result.remainder = less_triple[18:0];
+    end else if (take_double) begin
+      result.remainder = less_double[18:0];
+    end else if (take_single) begin
+      result.remainder = less_single[18:0];
     end else begin
-      result.remainder = {remainder_value[17:0], 1'b0};
-      result.trial = next_low({remainder_value[7:0], 2'b00}, span_value[9:0]);
+      result.remainder = four[18:0];
     end
     return result;
   endfunction
@@ -72,9 +86,7 @@ module tbs_interp_divider (
   // S3
   // Bit 6. The divisor and the remainder after bit 7 are resolved beside
   // the trial. Both candidates of the remainder and of the trial go through
-  // their chains, and bit 7 picks after them. Both low halves of the next
-  // trial are registered, and bit 6 picks at s4, so that it drives fewer
-  // loads here.
+  // their chains, and bit 7 picks after them.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]  span_high;
   logic [8:0]  rising_remainder_high;
@@ -83,16 +95,10 @@ module tbs_interp_divider (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  rising_trial_high;
   logic [8:0]  falling_trial_high;
-  logic [10:0] rising_kept_low;
-  logic [10:0] falling_kept_low;
-  logic [10:0] rising_taken_low;
-  logic [10:0] falling_taken_low;
   logic [10:0] first_trial_low;
   logic [8:0]  first_trial_high;
   logic        first_bit;
   logic [18:0] s3_remainder;
-  logic [10:0] s3_taken_trial;           // next trial low half if bit 6 is one
-  logic [10:0] s3_kept_trial;            // and if it is zero
   logic [18:0] s3_span;
   logic [1:0]  s3_quotient;
 
@@ -101,10 +107,6 @@ module tbs_interp_divider (
   assign falling_remainder_high = high_part(falling_remainder);
   assign rising_trial_high = high_part(rising_trial);
   assign falling_trial_high = high_part(falling_trial);
-  assign rising_kept_low = next_low({rising_remainder[25:18], 2'b00}, span[27:18]);
-  assign falling_kept_low = next_low({falling_remainder[25:18], 2'b00}, span[27:18]);
-  assign rising_taken_low = next_low({rising_trial[26:18], 1'b0}, span[27:18]);
-  assign falling_taken_low = next_low({falling_trial[26:18], 1'b0}, span[27:18]);
 
   assign first_remainder = quotient_high ? {rising_remainder_high[7:0], rising_remainder[28:18]}
                                          : {falling_remainder_high[7:0], falling_remainder[28:18]};
@@ -115,108 +117,53 @@ module tbs_interp_divider (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_remainder <= '0;
-      s3_taken_trial <= '0;
-      s3_kept_trial <= '0;
       s3_span <= '0;
       s3_quotient <= '0;
     end else begin
       s3_remainder <= first_bit ? {first_trial_high[7:0], first_trial_low} : {first_remainder[17:0], 1'b0};
-      s3_taken_trial <= quotient_high ? rising_taken_low : falling_taken_low;
-      s3_kept_trial <= quotient_high ? rising_kept_low : falling_kept_low;
       s3_span <= {span_high[7:0], span[28:18]};
       s3_quotient <= {quotient_high, first_bit};
     end
   end
 
-  // S4 TO S9
-  // Bits 5 to 0, one a stage. The last row needs only the high half of its
-  // trial difference.
+  // S4 TO S6
+  // Bits 5 and 4, 3 and 2, then 1 and 0. The last pair needs no remainder.
   row_t        s4_next;
   row_t        s5_next;
-  row_t        s6_next;
-  row_t        s7_next;
-  row_t        s8_next;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]  last_trial_high;
+  row_t        s6_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [18:0] s4_remainder;
-  logic [10:0] s4_trial;
   logic [18:0] s4_span;
-  logic [2:0]  s4_quotient;
+  logic [3:0]  s4_quotient;
   logic [18:0] s5_remainder;
-  logic [10:0] s5_trial;
   logic [18:0] s5_span;
-  logic [3:0]  s5_quotient;
-  logic [18:0] s6_remainder;
-  logic [10:0] s6_trial;
-  logic [18:0] s6_span;
-  logic [4:0]  s6_quotient;
-  logic [18:0] s7_remainder;
-  logic [10:0] s7_trial;
-  logic [18:0] s7_span;
-  logic [5:0]  s7_quotient;
-  logic [18:9] s8_remainder;
-  logic        s8_trial_carry;
-  logic [8:0]  s8_span;                  // bits 18:10
-  logic [6:0]  s8_quotient;
-  logic [7:0]  s9_quotient;
+  logic [5:0]  s5_quotient;
 
-  assign s4_next = divide_row(s3_remainder, s3_quotient[0] ? s3_taken_trial : s3_kept_trial, s3_span);
-  assign s5_next = divide_row(s4_remainder, s4_trial, s4_span);
-  assign s6_next = divide_row(s5_remainder, s5_trial, s5_span);
-  assign s7_next = divide_row(s6_remainder, s6_trial, s6_span);
-  assign s8_next = divide_row(s7_remainder, s7_trial, s7_span);
-  assign last_trial_high = select_sum(s8_remainder, ~{1'b0, s8_span}, s8_trial_carry);
+  assign s4_next = divide_pair(s3_remainder, s3_span);
+  assign s5_next = divide_pair(s4_remainder, s4_span);
+  assign s6_next = divide_pair(s5_remainder, s5_span);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_remainder <= '0;
-      s4_trial <= '0;
       s4_span <= '0;
       s4_quotient <= '0;
       s5_remainder <= '0;
-      s5_trial <= '0;
       s5_span <= '0;
       s5_quotient <= '0;
-      s6_remainder <= '0;
-      s6_trial <= '0;
-      s6_span <= '0;
       s6_quotient <= '0;
-      s7_remainder <= '0;
-      s7_trial <= '0;
-      s7_span <= '0;
-      s7_quotient <= '0;
-      s8_remainder <= '0;
-      s8_trial_carry <= 1'b0;
-      s8_span <= '0;
-      s8_quotient <= '0;
-      s9_quotient <= '0;
     end else begin
       s4_remainder <= s4_next.remainder;
-      s4_trial <= s4_next.trial;
       s4_span <= s3_span;
-      s4_quotient <= {s3_quotient, s4_next.bit_value};
+      s4_quotient <= {s3_quotient, s4_next.bits};
       s5_remainder <= s5_next.remainder;
-      s5_trial <= s5_next.trial;
       s5_span <= s4_span;
-      s5_quotient <= {s4_quotient, s5_next.bit_value};
-      s6_remainder <= s6_next.remainder;
-      s6_trial <= s6_next.trial;
-      s6_span <= s5_span;
-      s6_quotient <= {s5_quotient, s6_next.bit_value};
-      s7_remainder <= s7_next.remainder;
-      s7_trial <= s7_next.trial;
-      s7_span <= s6_span;
-      s7_quotient <= {s6_quotient, s7_next.bit_value};
-      s8_remainder <= s8_next.remainder[18:9];
-      s8_trial_carry <= s8_next.trial[10];
-      s8_span <= s7_span[18:10];
-      s8_quotient <= {s7_quotient, s8_next.bit_value};
-      s9_quotient <= {s8_quotient, ~last_trial_high[9]};
+      s5_quotient <= {s4_quotient, s5_next.bits};
+      s6_quotient <= quotient_next;
     end
   end
 
-  assign quotient_early = s8_quotient;
-  assign quotient = s9_quotient;
+  assign quotient_next = {s5_quotient, s6_next.bits};
 
 endmodule

@@ -37,7 +37,7 @@ module tbs_lpos_viterbi (
   // The soft bits are registered at the frame_done edge. Step 1 forms the
   // branch terms, steps 2 and 3 run the first butterfly (add, then compare
   // and select), steps 4 and 5 the second, and steps 6 and 7 take the
-  // decision. The word is flagged at step 22, 23 edges after the frame_done
+  // decision. The word is flagged at step 20, 21 edges after the frame_done
   // edge, one edge behind the frame's speed word.
   logic [4:0] step;
   logic       acs_busy;
@@ -161,7 +161,7 @@ module tbs_lpos_viterbi (
       restart_pending <= 1'b0;
       lpos_valid <= 1'b0;
     end else begin
-      lpos_valid <= report_pending & step == 5'd22;
+      lpos_valid <= report_pending & step == 5'd20;
 
       if (frame_done) begin
         soft_a <= clipped_a;
@@ -177,7 +177,7 @@ module tbs_lpos_viterbi (
 
       if (frame_done) begin
         step <= 5'd1;
-      end else if (step == 5'd22) begin
+      end else if (step == 5'd20) begin
         step <= 5'd0;
       end else if (step != 5'd0) begin
         step <= step + 5'd1;
@@ -224,7 +224,7 @@ module tbs_lpos_viterbi (
 
       if (step == 5'd7) begin
         report_pending <= deciding & sync_found;
-      end else if (step == 5'd22) begin
+      end else if (step == 5'd20) begin
         report_pending <= 1'b0;
       end
 

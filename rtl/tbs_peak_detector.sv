@@ -8,14 +8,14 @@ module tbs_peak_detector (
   input  logic signed [17:0] y_before,
   input  logic [23:0]        index_last,       // sample index of y_last plus one
   input  logic [15:0]        threshold,        // in force at the confirming sample
-  output logic               peak_found,       // s2
-  output logic               early_peak,       // s3
-  output logic [23:0]        early_stamp,      // s3
-  output logic               late_peak,        // s8
-  output logic [6:0]         early_fraction,   // s8, fraction bits 7 to 1
-  output logic               peak_valid,       // s9
-  output logic [31:0]        peak_time,        // s9
-  output logic [10:0]        peak_amplitude    // s9
+  output logic               s2_peak_found,
+  output logic               s3_early_peak,
+  output logic [23:0]        s3_early_stamp,
+  output logic               s5_late_peak,
+  output logic [7:0]         time_low_next,    // s5, bits 7:0 of T ahead of their register
+  output logic               s6_peak_valid,
+  output logic [31:0]        s6_peak_time,
+  output logic [10:0]        s6_peak_amplitude
 );
 
   // SUMS
@@ -143,8 +143,8 @@ module tbs_peak_detector (
   end
 
   // INTERPOLATION
-  logic [6:0] s8_fraction_quotient;
-  logic [7:0] s9_fraction_quotient;
+  logic [7:0] fraction_quotient;
+  logic [7:0] s6_fraction_quotient;
 
   tbs_interp_divider u_interp (
     .clk               (clk),
@@ -155,8 +155,8 @@ module tbs_peak_detector (
     .falling_remainder (s2_falling_remainder),
     .rising_trial      (s2_rising_trial),
     .falling_trial     (s2_falling_trial),
-    .quotient_early    (s8_fraction_quotient),
-    .quotient          (s9_fraction_quotient)
+    .quotient_next     (fraction_quotient),
+    .s6_quotient       (s6_fraction_quotient)
   );
 
   // STAMP
@@ -177,15 +177,6 @@ module tbs_peak_detector (
   logic        s6_peak;
   logic [23:0] s6_stamp;
   logic [10:0] s6_amplitude;
-  logic        s7_peak;
-  logic [23:0] s7_stamp;
-  logic [10:0] s7_amplitude;
-  logic        s8_peak;
-  logic [23:0] s8_stamp;
-  logic [10:0] s8_amplitude;
-  logic        s9_peak;
-  logic [23:0] s9_stamp;
-  logic [10:0] s9_amplitude;
 
   assign stamp_low = {1'b0, s2_index_low} - (s2_rising ? 13'd1 : 13'd2);
 
@@ -203,15 +194,6 @@ module tbs_peak_detector (
       s6_peak <= 1'b0;
       s6_stamp <= '0;
       s6_amplitude <= '0;
-      s7_peak <= 1'b0;
-      s7_stamp <= '0;
-      s7_amplitude <= '0;
-      s8_peak <= 1'b0;
-      s8_stamp <= '0;
-      s8_amplitude <= '0;
-      s9_peak <= 1'b0;
-      s9_stamp <= '0;
-      s9_amplitude <= '0;
     end else begin
       s3_peak <= s2_peak;
       s3_stamp <= {stamp_low[12] ? s2_index_high_less : s2_index_high, stamp_low[11:0]};
@@ -225,25 +207,16 @@ module tbs_peak_detector (
       s6_peak <= s5_peak;
       s6_stamp <= s5_stamp;
       s6_amplitude <= s5_amplitude;
-      s7_peak <= s6_peak;
-      s7_stamp <= s6_stamp;
-      s7_amplitude <= s6_amplitude;
-      s8_peak <= s7_peak;
-      s8_stamp <= s7_stamp;
-      s8_amplitude <= s7_amplitude;
-      s9_peak <= s8_peak;
-      s9_stamp <= s8_stamp;
-      s9_amplitude <= s8_amplitude;
     end
   end
 
-  assign peak_found = s2_peak;
-  assign early_peak = s3_peak;
-  assign early_stamp = s3_stamp;
-  assign late_peak = s8_peak;
-  assign early_fraction = {~s8_fraction_quotient[6], s8_fraction_quotient[5:0]};
-  assign peak_valid = s9_peak;
-  assign peak_time = {s9_stamp, ~s9_fraction_quotient[7], s9_fraction_quotient[6:0]};
-  assign peak_amplitude = s9_amplitude;
+  assign s2_peak_found = s2_peak;
+  assign s3_early_peak = s3_peak;
+  assign s3_early_stamp = s3_stamp;
+  assign s5_late_peak = s5_peak;
+  assign time_low_next = {~fraction_quotient[7], fraction_quotient[6:0]};
+  assign s6_peak_valid = s6_peak;
+  assign s6_peak_time = {s6_stamp, ~s6_fraction_quotient[7], s6_fraction_quotient[6:0]};
+  assign s6_peak_amplitude = s6_amplitude;
 
 endmodule

@@ -2,23 +2,24 @@
 module tbs_ratio_divider (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        frame_ready,         // s12
+  input  logic        frame_done,          // s7, AC and D complete at the next edge
   input  logic [29:0] frame_ac,            // AC
   input  logic [30:0] frame_difference,    // D = 2 AB - AC, signed, |D| below AC
+  input  logic [4:0]  ac_shift,            // leading zeros of AC, at most 7 within its leading byte
   input  logic [31:0] speed_constant,      // K
   input  logic        speed_capture,       // K is the frame's own if the frame completes
-  output logic        position_valid,      // edge 23
-  output logic        speed_valid,         // edge 32
-  output logic [15:0] result,              // P or S while its valid bit is high
-  output logic        result_saturated
+  output logic        s18_position_valid,  // edge 18
+  output logic        speed_valid,         // edge 27
+  output logic [15:0] s18_result_word,     // P or S while its valid bit is high
+  output logic        s18_result_saturated
 );
 
   // SEQUENCE
   // Edge numbers count from the edge that loads the confirming sample of
   // stripe C3 into the input register. Frames are at least 36 edges apart,
-  // so one division pair is in flight at a time. The operands are scaled at
-  // edge 13 and loaded at 14, P steps at edges 15 to 22 and is corrected at
-  // 23, where S is loaded, and S steps at 24 to 31 and is corrected at 32.
+  // so one division pair is in flight at a time. The operands are scaled
+  // and loaded at edge 9, P steps at edges 10 to 17 and is corrected at 18,
+  // where S is loaded, and S steps at 19 to 26 and is corrected at 27.
   // The controls are decoded from the count, not registered, so that no
   // single flop drives a whole residual.
   logic [5:0] edge_number;
@@ -30,72 +31,41 @@ module tbs_ratio_divider (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_number <= '0;
-    end else if (frame_ready) begin
-      edge_number <= 6'd13;
+    end else if (frame_done) begin
+      edge_number <= 6'd8;
     end else if (edge_number != 6'd0) begin
-      edge_number <= edge_number == 6'd31 ? 6'd0 : edge_number + 6'd1;
+      edge_number <= edge_number == 6'd26 ? 6'd0 : edge_number + 6'd1;
     end
   end
 
-  assign load_position = edge_number == 6'd13;
-  assign load_speed = edge_number == 6'd22;
-  assign stepping = (edge_number >= 6'd14 && edge_number <= 6'd21) || (edge_number >= 6'd23 && edge_number <= 6'd30);
-  assign speed_phase = edge_number >= 6'd23;
+  assign load_position = edge_number == 6'd8;
+  assign load_speed = edge_number == 6'd17;
+  assign stepping = (edge_number >= 6'd9 && edge_number <= 6'd16) || (edge_number >= 6'd18 && edge_number <= 6'd25);
+  assign speed_phase = edge_number >= 6'd18;
 
   // SCALING
   // Both divisors are normalized to [2^30, 2^31) and the dividends shifted
-  // with them, which leaves the quotients unchanged. The shift puts the
-  // leading one of AC at bit 29, first by whole bytes at s13 and then by the
-  // remaining 0 to 7 bits as the residual is loaded. P divides by 2 AC and
+  // with them, which leaves the quotients unchanged. The framer counts the
+  // leading zeros of AC as it completes the sum, and the shift puts the
+  // leading one at bit 29 as the residual is loaded. P divides by 2 AC and
   // S by AC, so both share the normalized divisor 2^(shift + 1) AC. The
-  // shifted operands load at every edge, because only the load cycle reads
-  // them. The sign of D is held for the correction.
-  logic [1:0]  coarse;
-  logic [1:0]  s13_coarse;
-  logic [29:0] s13_ac;
-  logic [30:0] s13_difference;
-  logic        s13_negative;
+  // sign of D is held for the correction.
+  logic [29:0] scaled_ac;
+  logic [30:0] scaled_difference;
+  logic        position_negative;
 
-  always_comb begin
-    if (frame_ac[29:22] != 8'd0) begin
-      coarse = 2'd0;
-    end else if (frame_ac[21:14] != 8'd0) begin
-      coarse = 2'd1;
-    end else if (frame_ac[13:6] != 8'd0) begin
-      coarse = 2'd2;
-    end else begin
-      coarse = 2'd3;
-    end
-  end
+  assign scaled_ac = frame_ac << ac_shift;
+  assign scaled_difference = frame_difference << ac_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s13_coarse <= '0;
-      s13_ac <= '0;
-      s13_difference <= '0;
-      s13_negative <= 1'b0;
-    end else begin
-      s13_coarse <= coarse;
-      s13_ac <= frame_ac << {coarse, 3'b000};
-      s13_difference <= frame_difference << {coarse, 3'b000};
-      if (frame_ready) begin
-        s13_negative <= frame_difference[30];
-      end
+      position_negative <= 1'b0;
+    end else if (load_position) begin
+      position_negative <= frame_difference[30];
     end
   end
 
-  logic [2:0] fine;
-
-  always_comb begin
-    fine = 3'd7;
-    for (int bit_index = 22; bit_index <= 29; bit_index++) begin
-      if (s13_ac[bit_index]) begin
-        fine = 3'(29 - bit_index);
-      end
-    end
-  end
-
-  // K is taken while the C3 peak is at s8, the edge at which the frame's K
+  // K is taken while the C3 peak is at s5, the edge at which the frame's K
   // is in force, and scaled in place as the position residual is loaded.
   logic [46:0] speed_dividend;
   logic        speed_overflow;         // K / AC reaches 2^16
@@ -108,9 +78,9 @@ module tbs_ratio_divider (
       if (speed_capture) begin
         speed_dividend <= {15'd0, speed_constant};
       end else if (load_position) begin
-        speed_dividend <= speed_dividend << {s13_coarse, fine};
+        speed_dividend <= speed_dividend << ac_shift;
       end
-      if (frame_ready) begin
+      if (load_position) begin
         speed_overflow <= {14'd0, speed_dividend[31:16]} >= frame_ac;
       end
     end
@@ -122,8 +92,6 @@ module tbs_ratio_divider (
   // The dividend is loaded as a carry-save pair with 16 fraction bits.
   // Inverting D and AC leaves two ones to add (2^16 and 1), which a
   // carry-save row takes with the two vectors.
-  logic [29:0] scaled_ac;
-  logic [30:0] scaled_difference;
   logic [48:0] position_x;
   logic [48:0] position_y;
   logic [48:0] position_z;
@@ -132,11 +100,10 @@ module tbs_ratio_divider (
   logic [48:0] initial_sum;
   logic [48:0] initial_carry;
 
-  assign scaled_ac = s13_ac << fine;
-  assign scaled_difference = s13_difference << fine;
-  assign position_x = {{2{scaled_difference[30] ^ s13_negative}}, scaled_difference ^ {31{s13_negative}}, 16'd0};
-  assign position_y = {19'd0, scaled_ac} ^ {49{s13_negative}};
-  assign position_z = s13_negative ? 49'h10001 : 49'd0;
+  assign position_x = {{2{scaled_difference[30] ^ frame_difference[30]}}, scaled_difference ^ {31{frame_difference[30]}},
+                       16'd0};
+  assign position_y = {19'd0, scaled_ac} ^ {49{frame_difference[30]}};
+  assign position_z = frame_difference[30] ? 49'h10001 : 49'd0;
   assign position_sum = position_x ^ position_y ^ position_z;
   assign position_carry = {position_x[47:0] & position_y[47:0] | position_x[47:0] & position_z[47:0]
                            | position_y[47:0] & position_z[47:0], 1'b0};
@@ -265,38 +232,38 @@ module tbs_ratio_divider (
     return next;
   endfunction
 
-  // S14
+  // S9
   // The residual registers take two steps an edge, or the next dividend.
   // Between divisions they load zero and stay still.
-  divide_t     s14_state;
-  logic [15:0] s14_fraction_sum;
-  logic [15:0] s14_fraction_carry;
-  logic [30:0] s14_divisor;
+  divide_t     s9_state;
+  logic [15:0] s9_fraction_sum;
+  logic [15:0] s9_fraction_carry;
+  logic [30:0] s9_divisor;
   divide_t     step_pair;
 
-  assign step_pair = divide_pair(s14_state, s14_fraction_sum[15:14], s14_fraction_carry[15:14], s14_divisor);
+  assign step_pair = divide_pair(s9_state, s9_fraction_sum[15:14], s9_fraction_carry[15:14], s9_divisor);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s14_state <= '0;
-      s14_fraction_sum <= '0;
-      s14_fraction_carry <= '0;
-      s14_divisor <= '0;
+      s9_state <= '0;
+      s9_fraction_sum <= '0;
+      s9_fraction_carry <= '0;
+      s9_divisor <= '0;
     end else begin
       if (stepping) begin
-        s14_state <= step_pair;
-        s14_fraction_sum <= {s14_fraction_sum[13:0], 2'b00};
-        s14_fraction_carry <= {s14_fraction_carry[13:0], 2'b00};
+        s9_state <= step_pair;
+        s9_fraction_sum <= {s9_fraction_sum[13:0], 2'b00};
+        s9_fraction_carry <= {s9_fraction_carry[13:0], 2'b00};
       end else begin
-        s14_state.residual_sum <= initial_sum[48:16];
-        s14_state.residual_carry <= initial_carry[48:16];
-        s14_state.quotient <= '0;
-        s14_state.quotient_less <= '1;
-        s14_fraction_sum <= initial_sum[15:0];
-        s14_fraction_carry <= initial_carry[15:0];
+        s9_state.residual_sum <= initial_sum[48:16];
+        s9_state.residual_carry <= initial_carry[48:16];
+        s9_state.quotient <= '0;
+        s9_state.quotient_less <= '1;
+        s9_fraction_sum <= initial_sum[15:0];
+        s9_fraction_carry <= initial_carry[15:0];
       end
       if (load_position) begin
-        s14_divisor <= {scaled_ac, 1'b0};
+        s9_divisor <= {scaled_ac, 1'b0};
       end
     end
   end
@@ -327,32 +294,30 @@ module tbs_ratio_divider (
     return {1'b0, signed_value[15:0]};
   endfunction
 
-  assign residual = s14_state.residual_sum + s14_state.residual_carry;
-  assign from_quotient = result_word(s14_state.quotient, speed_phase, s13_negative, speed_overflow);
-  assign from_quotient_less = result_word(s14_state.quotient_less, speed_phase, s13_negative, speed_overflow);
+  assign residual = s9_state.residual_sum + s9_state.residual_carry;
+  assign from_quotient = result_word(s9_state.quotient, speed_phase, position_negative, speed_overflow);
+  assign from_quotient_less = result_word(s9_state.quotient_less, speed_phase, position_negative, speed_overflow);
 
   // RESULTS
-  logic [16:0] s23_result;              // P at edge 23, S at edge 32
-  logic        s23_position_valid;
+  logic [16:0] s18_result;              // P at edge 18, S at edge 27
   logic        speed_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s23_result <= '0;
-      s23_position_valid <= 1'b0;
+      s18_result <= '0;
+      s18_position_valid <= 1'b0;
       speed_done <= 1'b0;
     end else begin
-      if (edge_number == 6'd22 || edge_number == 6'd31) begin
-        s23_result <= residual[32] ? from_quotient_less : from_quotient;
+      if (edge_number == 6'd17 || edge_number == 6'd26) begin
+        s18_result <= residual[32] ? from_quotient_less : from_quotient;
       end
-      s23_position_valid <= edge_number == 6'd22;
-      speed_done <= edge_number == 6'd31;
+      s18_position_valid <= edge_number == 6'd17;
+      speed_done <= edge_number == 6'd26;
     end
   end
 
-  assign position_valid = s23_position_valid;
   assign speed_valid = speed_done;
-  assign result = s23_result[15:0];
-  assign result_saturated = s23_result[16];
+  assign s18_result_word = s18_result[15:0];
+  assign s18_result_saturated = s18_result[16];
 
 endmodule
