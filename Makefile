@@ -8,7 +8,7 @@ include model/rules.mk
 include tb/rules.mk
 include flow/rules.mk
 
-.PHONY: help test formal four-state checks early signoff-ci signoff handoff final-checks
+.PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks
 
 help:
 	@echo "make test        what CI runs: model tests, formal and four-state checks,"
@@ -27,6 +27,9 @@ formal:
 
 four-state:
 	tests/fourstate/run.sh
+
+interp:
+	tests/interp/run.sh
 
 checks: place-check
 	python3 scripts/checks/floorplan.py $(PLACED_ODB) --chains $(SCAN_CHAINS)

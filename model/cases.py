@@ -294,16 +294,19 @@ def commit_gap(taps):
         builder.configure(1, channel, 1, threshold=3000, gap=geometry.gap(), k=k, index=1000)
 
     # Every line is valid on channels 0 and 2, so a trigger edge is the
-    # confirming sample's index plus one there.
+    # confirming sample's index plus one there. Channels 0 and 1 land at the
+    # confirming sample itself and channels 2 and 3 one sample after it, each
+    # with a new K, so that a K copied one edge early or late changes S.
     probe = builder.case()
     triggers = position_triggers(probe, 0)
     gaps = [triggers[8] - 1, triggers[17] - 1, triggers[26] - 1]
     for number, confirm in enumerate(gaps):
-        for pair, offset in (((0, 1), 4), ((2, 3), 1)):
+        for pair, offset in (((0, 1), 0), ((2, 3), 1)):
             index = confirm + offset + number
             for channel in pair:
                 builder.send_all(index - 2000, [write_word(channel_address(channel, 0x01), 3100 + 100 * number),
-                                                write_word(channel_address(channel, 0x03), k + 2_000_000_000 * (number % 2)),
+                                                write_word(channel_address(channel, 0x03),
+                                                           k + 2_000_000_000 * ((number + 1) % 2)),
                                                 commit_word(channel, index)])
     shift = 0
     for confirm in gaps:
