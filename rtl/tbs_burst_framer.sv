@@ -15,19 +15,19 @@ module tbs_burst_framer (
   output logic [47:0] s7_record,
   output logic        s7_frame_done,
   output logic        frame_closing,         // a peak that continues the open burst completes a frame
-  output logic [8:0]  s7_ac_low,             // AC, bits 8:0
-  output logic [10:0] s8_ac_middle,          // bits 19:9
-  output logic [9:0]  s8_ac_top,             // bits 29:20
+  output logic [12:0] s7_ac_low,             // AC, bits 12:0
+  output logic [8:0]  s8_ac_middle,          // bits 21:13
+  output logic [7:0]  s8_ac_top,             // bits 29:22
   output logic [4:0]  s8_ac_shift,           // leading zeros of AC, at most 7 within its leading byte
-  output logic [8:0]  s7_difference_low,     // D = 2 AB - AC, signed
-  output logic [10:0] s8_difference_middle,
-  output logic [10:0] s8_difference_top,
-  output logic [8:0]  s7_metric_a_low,       // signed
-  output logic [10:0] s8_metric_a_middle,
-  output logic [10:0] s8_metric_a_top,
-  output logic [8:0]  s7_metric_b_low,
-  output logic [10:0] s8_metric_b_middle,
-  output logic [10:0] s8_metric_b_top,
+  output logic [12:0] s7_difference_low,     // D = 2 AB - AC, signed
+  output logic [8:0]  s8_difference_middle,
+  output logic [8:0]  s8_difference_top,
+  output logic [12:0] s7_metric_a_low,       // signed
+  output logic [8:0]  s8_metric_a_middle,
+  output logic [8:0]  s8_metric_a_top,
+  output logic [12:0] s7_metric_b_low,
+  output logic [8:0]  s8_metric_b_middle,
+  output logic [8:0]  s8_metric_b_top,
   output logic        s7_error_valid,
   output logic [1:0]  s7_error_cause,
   output logic [2:0]  s7_error_state
@@ -74,12 +74,12 @@ module tbs_burst_framer (
 
   // GAP TEST
   // The stamp distance to the last peak is taken from the early stamp in two
-  // halves and compared with the gap at s6, where the peak's fraction is
-  // also compared with the last peak's. The burst test at s7 then takes the
-  // elapsed time as the stamp distance, less one when the fraction falls
-  // below the last peak's. The last stamp is kept in halves, each replaced
-  // just after its own half of the distance has read it. Peaks are at least
-  // two edges apart, so the next peak reads the new value.
+  // halves. At s6 it is compared with the gap and the peak's fraction with
+  // the last peak's, and the burst test is decided there: the elapsed time
+  // is the stamp distance, less one when the fraction falls below the last
+  // peak's. The last stamp is kept in halves, each replaced just after its
+  // own half of the distance has read it. Peaks are at least two edges
+  // apart, so the next peak reads the new value.
   logic [11:0] last_stamp_low;
   logic [11:0] last_stamp_high;
   logic [12:0] distance_low;
@@ -87,8 +87,6 @@ module tbs_burst_framer (
   logic [12:0] s4_distance_low;      // with the borrow in bit 12
   logic [11:0] s4_stamp_high;
   logic [23:0] s5_distance;
-  logic        s6_gap_reached;        // distance >= gap
-  logic        s6_gap_passed;         // distance - 1 >= gap
 
   assign distance_low = {1'b0, early_stamp[11:0]} - {1'b0, last_stamp_low};
 
@@ -100,8 +98,6 @@ module tbs_burst_framer (
       s4_distance_low <= '0;
       s4_stamp_high <= '0;
       s5_distance <= '0;
-      s6_gap_reached <= 1'b0;
-      s6_gap_passed <= 1'b0;
     end else begin
       if (early_peak) begin
         last_stamp_low <= early_stamp[11:0];
@@ -113,8 +109,6 @@ module tbs_burst_framer (
       s4_distance_low <= distance_low;
       s4_stamp_high <= early_stamp[23:12];
       s5_distance <= {s4_stamp_high - last_stamp_high - {11'd0, s4_distance_low[12]}, s4_distance_low[11:0]};
-      s6_gap_reached <= s5_distance >= {8'd0, gap};
-      s6_gap_passed <= (s5_distance > {8'd0, gap}) | (s5_distance == 24'd0);
     end
   end
 
@@ -225,17 +219,24 @@ module tbs_burst_framer (
   end
 
   // S6
-  // The state is decoded a stage ahead for both outcomes of the burst test,
-  // and the fraction is compared with the last peak's. Peaks are at least
-  // two edges apart and no idle timeout falls while one is on its way, so
-  // the state does not change between this edge and the peak's own.
+  // The burst test is decided, and the state is decoded for both of its
+  // outcomes. Peaks are at least two edges apart and no idle timeout falls
+  // while one is on its way, so the state does not change between this edge
+  // and the peak's own.
+  logic       gap_reached;            // distance >= gap
+  logic       gap_passed;             // distance - 1 >= gap
+  logic       fraction_below;         // bits 7:0 of T below the last peak's
   operation_t s6_continued;
   operation_t s6_started;
   logic [2:0] s6_close_state;
   logic       s6_close_error;
   logic [2:0] s6_continued_stripe;
   logic       s6_frame_closing;       // state C with three stripes
-  logic       s6_fraction_below;      // bits 7:0 of T below the last peak's
+  logic       s6_new_burst;
+
+  assign gap_reached = s5_distance >= {8'd0, gap};
+  assign gap_passed = (s5_distance > {8'd0, gap}) | (s5_distance == 24'd0);
+  assign fraction_below = time_low_next < s7_time[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,7 +246,7 @@ module tbs_burst_framer (
       s6_close_error <= 1'b0;
       s6_continued_stripe <= '0;
       s6_frame_closing <= 1'b0;
-      s6_fraction_below <= 1'b0;
+      s6_new_burst <= 1'b0;
     end else begin
       s6_continued <= continued;
       s6_started <= started;
@@ -253,7 +254,7 @@ module tbs_burst_framer (
       s6_close_error <= close_error;
       s6_continued_stripe <= continued_stripe;
       s6_frame_closing <= framer_state == STATE_C && stripe_count == 3'd3;
-      s6_fraction_below <= time_low_next < s7_time[7:0];
+      s6_new_burst <= (stripe_count == 3'd0) | (fraction_below ? gap_passed : gap_reached);
     end
   end
 
@@ -263,7 +264,7 @@ module tbs_burst_framer (
   logic [2:0] stripe;
   operation_t operation;
 
-  assign new_burst = (stripe_count == 3'd0) | (s6_fraction_below ? s6_gap_passed : s6_gap_reached);
+  assign new_burst = s6_new_burst;
   assign burst_state = new_burst ? s6_close_state : framer_state;
   assign stripe = new_burst ? 3'd0 : s6_continued_stripe;
   assign operation = new_burst ? s6_started : s6_continued;
@@ -271,126 +272,121 @@ module tbs_burst_framer (
   // SUMS
   // The sums are 31 bits, which holds D and the metrics as signed values
   // and AC, because every one of them stays below 2^30 in magnitude. Bits
-  // 8:0 advance at s7 with the burst test, and bits 30:9 at s8, where the
-  // upper 11 bits are formed for both carries out of the middle 11. The
-  // operands of s8 are selected at s7, when the sum registers that they
-  // read are already final. Each sum register is read by the next peak only
-  // after this peak has written it.
+  // 12:0 advance at s7 with the burst test, and bits 30:13 at s8, where bits
+  // 30:22 are formed for both carries out of bits 21:13. The operands of s8
+  // are selected at s7, when the sum registers that they read are already
+  // final. Each sum register is read by the next peak only after this peak
+  // has written it.
   //   first   SA, then SC - SA from stripe C0 on
   //   second  2 SB - SA, then 2 SB - SA - SC from stripe C0 on
-  logic [19:0] doubled_time;          // 2T, bits 19:0
-  logic [10:0] doubled_top;           // 2T, bits 30:20
+  logic [30:0] doubled_time;          // 2T, bits 30:0
 
-  // Operands of a chunk of up to 11 bits, {x, y}
+  // Operands of a part of up to 13 bits, {x, y}
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [21:0] first_operands(operation_t op, logic [10:0] first_value,
-                                                 logic [10:0] time_value);
-    logic [10:0] x;
-    x = op.first_clear ? 11'd0 : (op.first_invert ? ~first_value : first_value);
+  function automatic logic [25:0] first_operands(operation_t op, logic [12:0] first_value,
+                                                 logic [12:0] time_value);
+    logic [12:0] x;
+    x = op.first_clear ? 13'd0 : (op.first_invert ? ~first_value : first_value);
     return {x, time_value};
   endfunction
 
-  function automatic logic [21:0] second_operands(operation_t op, logic [10:0] first_value,
-                                                  logic [10:0] second_value, logic [10:0] time_value,
-                                                  logic [10:0] doubled_value);
-    logic [10:0] x;
-    logic [10:0] y;
+  function automatic logic [25:0] second_operands(operation_t op, logic [12:0] first_value,
+                                                  logic [12:0] second_value, logic [12:0] time_value,
+                                                  logic [12:0] doubled_value);
+    logic [12:0] x;
+    logic [12:0] y;
     x = op.second_from_first ? ~first_value : second_value;
     y = op.second_double ? doubled_value : ~time_value;
     return {x, y};
   endfunction
 
-  function automatic logic [21:0] metric_operands(operation_t op, logic [10:0] a_value,
-                                                  logic [10:0] b_value, logic [10:0] time_value,
-                                                  logic [10:0] doubled_value);
-    logic [10:0] x;
-    logic [10:0] y;
-    x = op.metric_clear ? 11'd0 : (op.metric_from_b ? b_value : a_value);
-    y = (op.metric_double ? doubled_value : time_value) ^ {11{op.metric_negate}};
+  function automatic logic [25:0] metric_operands(operation_t op, logic [12:0] a_value,
+                                                  logic [12:0] b_value, logic [12:0] time_value,
+                                                  logic [12:0] doubled_value);
+    logic [12:0] x;
+    logic [12:0] y;
+    x = op.metric_clear ? 13'd0 : (op.metric_from_b ? b_value : a_value);
+    y = (op.metric_double ? doubled_value : time_value) ^ {13{op.metric_negate}};
     return {x, y};
   endfunction
 
   // Sums with the carry out on top
-  function automatic logic [9:0] low_sum(logic [21:0] operands, logic carry_in);
-    return {1'b0, operands[19:11]} + {1'b0, operands[8:0]} + {9'd0, carry_in};
+  function automatic logic [13:0] low_sum(logic [25:0] operands, logic carry_in);
+    return {1'b0, operands[25:13]} + {1'b0, operands[12:0]} + {13'd0, carry_in};
   endfunction
 
-  function automatic logic [11:0] chunk_sum(logic [21:0] operands, logic carry_in);
-    return {1'b0, operands[21:11]} + {1'b0, operands[10:0]} + {11'd0, carry_in};
+  function automatic logic [9:0] part_sum(logic [25:0] operands, logic carry_in);
+    return {1'b0, operands[21:13]} + {1'b0, operands[8:0]} + {9'd0, carry_in};
   endfunction
 
-  // Bits 30:9 as {top, middle}, the top picked by the middle's carry out
-  function automatic logic [21:0] upper_sum(logic [21:0] middle_operands, logic [21:0] top_operands,
+  // Bits 30:13 as {top, middle}, the top picked by the middle's carry out
+  function automatic logic [17:0] upper_sum(logic [25:0] middle_operands, logic [25:0] top_operands,
                                             logic carry_in);
-    logic [11:0] middle;
-    logic [11:0] top_plain;
-    logic [11:0] top_carried;
-    middle = chunk_sum(middle_operands, carry_in);
-    top_plain = chunk_sum(top_operands, 1'b0);
-    top_carried = chunk_sum(top_operands, 1'b1);
-    return {middle[11] ? top_carried[10:0] : top_plain[10:0], middle[10:0]};
+    logic [9:0] middle;
+    logic [9:0] top_plain;
+    logic [9:0] top_carried;
+    middle = part_sum(middle_operands, carry_in);
+    top_plain = part_sum(top_operands, 1'b0);
+    top_carried = part_sum(top_operands, 1'b1);
+    return {middle[9] ? top_carried[8:0] : top_plain[8:0], middle[8:0]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic [12:0] s7_first_low;
+  logic [12:0] s7_second_low;
+  logic [8:0]  s8_first_middle;
+  logic [8:0]  s8_second_middle;
+  logic [8:0]  s8_first_top;
+  logic [8:0]  s8_second_top;
 
-  logic [8:0]  s7_first_low;
-  logic [8:0]  s7_second_low;
-  logic [10:0] s8_first_middle;
-  logic [10:0] s8_second_middle;
-  logic [10:0] s8_first_top;
-  logic [10:0] s8_second_top;
+  assign doubled_time = {peak_time[29:0], 1'b0};
 
-  assign doubled_time = {peak_time[18:0], 1'b0};
-  assign doubled_top = peak_time[29:19];
+  // Bits 12:0 for both outcomes, new_burst picks one at the end
+  logic [13:0] first_continued;
+  logic [13:0] first_started;
+  logic [13:0] second_continued;
+  logic [13:0] second_started;
+  logic [13:0] metric_continued;
+  logic [13:0] metric_started;
+  logic [13:0] first_low;
+  logic [13:0] second_low;
+  logic [13:0] metric_low;
 
-  // Bits 8:0 for both outcomes, new_burst picks one at the end
-  logic [9:0] first_continued;
-  logic [9:0] first_started;
-  logic [9:0] second_continued;
-  logic [9:0] second_started;
-  logic [9:0] metric_continued;
-  logic [9:0] metric_started;
-  logic [9:0] first_low;
-  logic [9:0] second_low;
-  logic [9:0] metric_low;
-
-  assign first_continued = low_sum(first_operands(s6_continued, {2'd0, s7_first_low}, {2'd0, peak_time[8:0]}),
-                                   1'b0);
-  assign first_started = low_sum(first_operands(s6_started, {2'd0, s7_first_low}, {2'd0, peak_time[8:0]}),
+  assign first_continued = low_sum(first_operands(s6_continued, s7_first_low, peak_time[12:0]), 1'b0);
+  assign first_started = low_sum(first_operands(s6_started, s7_first_low, peak_time[12:0]),
                                  s6_started.first_invert);
-  assign second_continued = low_sum(second_operands(s6_continued, {2'd0, s7_first_low}, {2'd0, s7_second_low},
-                                                    {2'd0, peak_time[8:0]}, {2'd0, doubled_time[8:0]}),
+  assign second_continued = low_sum(second_operands(s6_continued, s7_first_low, s7_second_low, peak_time[12:0],
+                                                    doubled_time[12:0]),
                                     ~s6_continued.second_double);
-  assign second_started = low_sum(second_operands(s6_started, {2'd0, s7_first_low}, {2'd0, s7_second_low},
-                                                  {2'd0, peak_time[8:0]}, {2'd0, doubled_time[8:0]}),
+  assign second_started = low_sum(second_operands(s6_started, s7_first_low, s7_second_low, peak_time[12:0],
+                                                  doubled_time[12:0]),
                                   1'b1);
-  assign metric_continued = low_sum(metric_operands(s6_continued, {2'd0, s7_metric_a_low},
-                                                    {2'd0, s7_metric_b_low}, {2'd0, peak_time[8:0]},
-                                                    {2'd0, doubled_time[8:0]}),
+  assign metric_continued = low_sum(metric_operands(s6_continued, s7_metric_a_low, s7_metric_b_low,
+                                                    peak_time[12:0], doubled_time[12:0]),
                                     s6_continued.metric_negate);
-  assign metric_started = low_sum(metric_operands(s6_started, {2'd0, s7_metric_a_low}, {2'd0, s7_metric_b_low},
-                                                  {2'd0, peak_time[8:0]}, {2'd0, doubled_time[8:0]}),
+  assign metric_started = low_sum(metric_operands(s6_started, s7_metric_a_low, s7_metric_b_low, peak_time[12:0],
+                                                  doubled_time[12:0]),
                                   1'b1);
 
   assign first_low = new_burst ? first_started : first_continued;
   assign second_low = new_burst ? second_started : second_continued;
   assign metric_low = new_burst ? metric_started : metric_continued;
 
-  // Bits 30:9
+  // Bits 30:13
   logic        s7_peak;
   logic [3:0]  s7_update;             // first, second, metric A, metric B
-  logic [21:0] s7_first_middle_operands;
-  logic [21:0] s7_second_middle_operands;
-  logic [21:0] s7_metric_middle_operands;
-  logic [21:0] s7_first_top_operands;
-  logic [21:0] s7_second_top_operands;
-  logic [21:0] s7_metric_top_operands;
+  logic [25:0] s7_first_middle_operands;
+  logic [25:0] s7_second_middle_operands;
+  logic [25:0] s7_metric_middle_operands;
+  logic [25:0] s7_first_top_operands;
+  logic [25:0] s7_second_top_operands;
+  logic [25:0] s7_metric_top_operands;
   logic        s7_first_carry;
   logic        s7_second_carry;
   logic        s7_metric_carry;
-  logic [21:0] first_upper;
-  logic [21:0] second_upper;
-  logic [21:0] metric_upper;
+  logic [17:0] first_upper;
+  logic [17:0] second_upper;
+  logic [17:0] metric_upper;
 
   assign first_upper = upper_sum(s7_first_middle_operands, s7_first_top_operands, s7_first_carry);
   assign second_upper = upper_sum(s7_second_middle_operands, s7_second_top_operands, s7_second_carry);
@@ -419,16 +415,16 @@ module tbs_burst_framer (
       s7_amplitude <= peak_amplitude;
       s7_stripe_index <= burst_state == HUNT ? 5'd31 : {burst_state[1:0], stripe};
       if (operation.first_update) begin
-        s7_first_low <= first_low[8:0];
+        s7_first_low <= first_low[12:0];
       end
       if (operation.second_update) begin
-        s7_second_low <= second_low[8:0];
+        s7_second_low <= second_low[12:0];
       end
       if (operation.metric_update_a) begin
-        s7_metric_a_low <= metric_low[8:0];
+        s7_metric_a_low <= metric_low[12:0];
       end
       if (operation.metric_update_b) begin
-        s7_metric_b_low <= metric_low[8:0];
+        s7_metric_b_low <= metric_low[12:0];
       end
     end else if (idle_timeout) begin
       framer_state <= HUNT;
@@ -454,19 +450,20 @@ module tbs_burst_framer (
     end else begin
       s7_update <= {operation.first_update, operation.second_update, operation.metric_update_a,
                     operation.metric_update_b};
-      s7_first_middle_operands <= first_operands(operation, s8_first_middle, peak_time[19:9]);
-      s7_second_middle_operands <= second_operands(operation, s8_first_middle, s8_second_middle,
-                                                   peak_time[19:9], doubled_time[19:9]);
-      s7_metric_middle_operands <= metric_operands(operation, s8_metric_a_middle, s8_metric_b_middle,
-                                                   peak_time[19:9], doubled_time[19:9]);
-      s7_first_top_operands <= first_operands(operation, s8_first_top, peak_time[30:20]);
-      s7_second_top_operands <= second_operands(operation, s8_first_top, s8_second_top, peak_time[30:20],
-                                                doubled_top);
-      s7_metric_top_operands <= metric_operands(operation, s8_metric_a_top, s8_metric_b_top,
-                                                peak_time[30:20], doubled_top);
-      s7_first_carry <= first_low[9];
-      s7_second_carry <= second_low[9];
-      s7_metric_carry <= metric_low[9];
+      s7_first_middle_operands <= first_operands(operation, {4'd0, s8_first_middle}, {4'd0, peak_time[21:13]});
+      s7_second_middle_operands <= second_operands(operation, {4'd0, s8_first_middle}, {4'd0, s8_second_middle},
+                                                   {4'd0, peak_time[21:13]}, {4'd0, doubled_time[21:13]});
+      s7_metric_middle_operands <= metric_operands(operation, {4'd0, s8_metric_a_middle},
+                                                   {4'd0, s8_metric_b_middle}, {4'd0, peak_time[21:13]},
+                                                   {4'd0, doubled_time[21:13]});
+      s7_first_top_operands <= first_operands(operation, {4'd0, s8_first_top}, {4'd0, peak_time[30:22]});
+      s7_second_top_operands <= second_operands(operation, {4'd0, s8_first_top}, {4'd0, s8_second_top},
+                                                {4'd0, peak_time[30:22]}, {4'd0, doubled_time[30:22]});
+      s7_metric_top_operands <= metric_operands(operation, {4'd0, s8_metric_a_top}, {4'd0, s8_metric_b_top},
+                                                {4'd0, peak_time[30:22]}, {4'd0, doubled_time[30:22]});
+      s7_first_carry <= first_low[13];
+      s7_second_carry <= second_low[13];
+      s7_metric_carry <= metric_low[13];
     end
   end
 
@@ -506,7 +503,7 @@ module tbs_burst_framer (
   logic [7:0]  leading_byte;
   logic [2:0]  fine;
 
-  assign ac_next = {first_upper[20:11], first_upper[10:0], s7_first_low};
+  assign ac_next = {first_upper[16:9], first_upper[8:0], s7_first_low};
 
   always_comb begin
     if (ac_next[29:22] != 8'd0) begin
@@ -539,7 +536,7 @@ module tbs_burst_framer (
   end
 
   // PULSES
-  logic       s7_error;
+  logic s7_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -564,7 +561,7 @@ module tbs_burst_framer (
   assign frame_closing = framer_state == STATE_C && stripe_count == 3'd3;
   assign s7_ac_low = s7_first_low;
   assign s8_ac_middle = s8_first_middle;
-  assign s8_ac_top = s8_first_top[9:0];
+  assign s8_ac_top = s8_first_top[7:0];
   assign s7_difference_low = s7_second_low;
   assign s8_difference_middle = s8_second_middle;
   assign s8_difference_top = s8_second_top;

@@ -37,20 +37,20 @@ module tbs_interp_divider (
   // RADIX-4 ROW
   // Two restoring rows at once. The differences 4R - s, 4R - 2s and 4R - 3s
   // are formed side by side, and the largest multiple that leaves no borrow
-  // gives the two bits. 3s enters as ~s + ~2s + 2 through one carry-save
-  // level. The remainder stays below s, so 19 bits hold it.
+  // gives the two bits. 3s is formed once, at s3. The remainder stays below
+  // s, so 19 bits hold it.
   typedef struct packed {
     logic [18:0] remainder;
     logic [1:0]  bits;
   } row_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic row_t divide_pair(logic [18:0] remainder_value, logic [18:0] span_value);
+  function automatic row_t divide_pair(logic [18:0] remainder_value, logic [18:0] span_value,
+                                      logic [20:0] triple_value);
     logic [21:0] four;
     logic [21:0] single;
     logic [21:0] double;
-    logic [21:0] triple_sum;
-    logic [21:0] triple_carry;
+    logic [21:0] triple;
     logic [21:0] less_single;
     logic [21:0] less_double;
     logic [21:0] less_triple;
@@ -61,11 +61,10 @@ module tbs_interp_divider (
     four = {1'b0, remainder_value, 2'b00};
     single = ~{3'b000, span_value};
     double = ~{2'b00, span_value, 1'b0};
-    triple_sum = four ^ single ^ double;
-    triple_carry = {four[20:0] & single[20:0] | four[20:0] & double[20:0] | single[20:0] & double[20:0], 1'b1};
+    triple = ~{1'b0, triple_value};
     less_single = select_sum(four, single, 1'b1);
     less_double = select_sum(four, double, 1'b1);
-    less_triple = select_sum(triple_sum, triple_carry, 1'b1);
+    less_triple = select_sum(four, triple, 1'b1);
     take_single = ~less_single[21];
     take_double = ~less_double[21];
     take_triple = ~less_triple[21];
@@ -86,7 +85,8 @@ module tbs_interp_divider (
   // S3
   // Bit 6. The divisor and the remainder after bit 7 are resolved beside
   // the trial. Both candidates of the remainder and of the trial go through
-  // their chains, and bit 7 picks after them.
+  // their chains, and bit 7 picks after them. 3s is formed from the
+  // resolved divisor, its low 11 bits straight from the registered low part.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]  span_high;
   logic [8:0]  rising_remainder_high;
@@ -98,8 +98,11 @@ module tbs_interp_divider (
   logic [10:0] first_trial_low;
   logic [8:0]  first_trial_high;
   logic        first_bit;
+  logic [12:0] triple_low;
+  logic [9:0]  triple_high;
   logic [18:0] s3_remainder;
   logic [18:0] s3_span;
+  logic [20:0] s3_triple;
   logic [1:0]  s3_quotient;
 
   assign span_high = high_part(span);
@@ -114,14 +117,19 @@ module tbs_interp_divider (
   assign first_trial_high = quotient_high ? rising_trial_high : falling_trial_high;
   assign first_bit = ~first_trial_high[8];
 
+  assign triple_low = {2'b00, span[28:18]} + {1'b0, span[28:18], 1'b0};
+  assign triple_high = {1'b0, span_high[7:0], triple_low[11]} + {2'b00, span_high[7:0]} + {8'd0, triple_low[12], 1'b0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_remainder <= '0;
       s3_span <= '0;
+      s3_triple <= '0;
       s3_quotient <= '0;
     end else begin
       s3_remainder <= first_bit ? {first_trial_high[7:0], first_trial_low} : {first_remainder[17:0], 1'b0};
       s3_span <= {span_high[7:0], span[28:18]};
+      s3_triple <= {triple_high, triple_low[10:0]};
       s3_quotient <= {quotient_high, first_bit};
     end
   end
@@ -135,30 +143,36 @@ module tbs_interp_divider (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [18:0] s4_remainder;
   logic [18:0] s4_span;
+  logic [20:0] s4_triple;
   logic [3:0]  s4_quotient;
   logic [18:0] s5_remainder;
   logic [18:0] s5_span;
+  logic [20:0] s5_triple;
   logic [5:0]  s5_quotient;
 
-  assign s4_next = divide_pair(s3_remainder, s3_span);
-  assign s5_next = divide_pair(s4_remainder, s4_span);
-  assign s6_next = divide_pair(s5_remainder, s5_span);
+  assign s4_next = divide_pair(s3_remainder, s3_span, s3_triple);
+  assign s5_next = divide_pair(s4_remainder, s4_span, s4_triple);
+  assign s6_next = divide_pair(s5_remainder, s5_span, s5_triple);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_remainder <= '0;
       s4_span <= '0;
+      s4_triple <= '0;
       s4_quotient <= '0;
       s5_remainder <= '0;
       s5_span <= '0;
+      s5_triple <= '0;
       s5_quotient <= '0;
       s6_quotient <= '0;
     end else begin
       s4_remainder <= s4_next.remainder;
       s4_span <= s3_span;
+      s4_triple <= s3_triple;
       s4_quotient <= {s3_quotient, s4_next.bits};
       s5_remainder <= s5_next.remainder;
       s5_span <= s4_span;
+      s5_triple <= s4_triple;
       s5_quotient <= {s4_quotient, s5_next.bits};
       s6_quotient <= quotient_next;
     end
