@@ -37,10 +37,13 @@ module tbs_interp_divider (
   // RADIX-4 ROW
   // Two restoring rows at once. The differences 4R - s, 4R - 2s and 4R - 3s
   // are formed side by side, and the largest multiple that leaves no borrow
-  // gives the two bits. 3s is formed once, at s3. The remainder stays below
-  // s, so 19 bits hold it.
+  // gives the two bits. 3s is formed once, at s3. The next remainder is
+  // 4R - 3s or 4R - 2s when the second bit of the pair is one, else 4R - s or
+  // 4R, so the row hands on both halves of that choice and the bit. It stays
+  // below s, so 19 bits hold it.
   typedef struct packed {
-    logic [18:0] remainder;
+    logic [18:0] upper;
+    logic [18:0] lower;
     logic [1:0]  bits;
   } row_t;
 
@@ -69,15 +72,8 @@ module tbs_interp_divider (
     take_double = ~less_double[21];
     take_triple = ~less_triple[21];
     result.bits = {take_double, take_triple | take_single & ~take_double};
-    if (take_triple) begin
-      result.remainder = less_triple[18:0];
-    end else if (take_double) begin
-      result.remainder = less_double[18:0];
-    end else if (take_single) begin
-      result.remainder = less_single[18:0];
-    end else begin
-      result.remainder = four[18:0];
-    end
+    result.upper = take_triple ? less_triple[18:0] : less_double[18:0];
+    result.lower = take_single ? less_single[18:0] : four[18:0];
     return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -135,7 +131,9 @@ module tbs_interp_divider (
   end
 
   // S4 TO S6
-  // Bits 5 and 4, 3 and 2, then 1 and 0. The last pair needs no remainder.
+  // Bits 5 and 4, 3 and 2, then 1 and 0. The remainder after bits 3 and 2
+  // is picked at the start of s6, which balances s5 against s6, because the
+  // last pair needs no remainder.
   row_t        s4_next;
   row_t        s5_next;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -145,14 +143,15 @@ module tbs_interp_divider (
   logic [18:0] s4_span;
   logic [20:0] s4_triple;
   logic [3:0]  s4_quotient;
-  logic [18:0] s5_remainder;
+  logic [18:0] s5_upper;
+  logic [18:0] s5_lower;
   logic [18:0] s5_span;
   logic [20:0] s5_triple;
   logic [5:0]  s5_quotient;
 
   assign s4_next = divide_pair(s3_remainder, s3_span, s3_triple);
   assign s5_next = divide_pair(s4_remainder, s4_span, s4_triple);
-  assign s6_next = divide_pair(s5_remainder, s5_span, s5_triple);
+  assign s6_next = divide_pair(s5_quotient[1] ? s5_upper : s5_lower, s5_span, s5_triple);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,17 +159,19 @@ module tbs_interp_divider (
       s4_span <= '0;
       s4_triple <= '0;
       s4_quotient <= '0;
-      s5_remainder <= '0;
+      s5_upper <= '0;
+      s5_lower <= '0;
       s5_span <= '0;
       s5_triple <= '0;
       s5_quotient <= '0;
       s6_quotient <= '0;
     end else begin
-      s4_remainder <= s4_next.remainder;
+      s4_remainder <= s4_next.bits[1] ? s4_next.upper : s4_next.lower;
       s4_span <= s3_span;
       s4_triple <= s3_triple;
       s4_quotient <= {s3_quotient, s4_next.bits};
-      s5_remainder <= s5_next.remainder;
+      s5_upper <= s5_next.upper;
+      s5_lower <= s5_next.lower;
       s5_span <= s4_span;
       s5_triple <= s4_triple;
       s5_quotient <= {s4_quotient, s5_next.bits};
