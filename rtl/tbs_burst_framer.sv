@@ -184,6 +184,9 @@ module tbs_burst_framer (
     logic metric_negate;        // y inverted, carry in 1
   } operation_t;
 
+  localparam operation_t CONTINUED_AT_RESET = 12'b0000_0100_0110;
+  localparam operation_t STARTED_AT_RESET = 12'b0100_0000_1001;
+
   operation_t continued;
   operation_t started;
   logic [2:0] continued_stripe;
@@ -222,7 +225,9 @@ module tbs_burst_framer (
   // The burst test is decided, and the state is decoded for both of its
   // outcomes. Peaks are at least two edges apart and no idle timeout falls
   // while one is on its way, so the state does not change between this edge
-  // and the peak's own.
+  // and the peak's own. The decodes reset to their value in the reset state,
+  // so that their constant fields need no flop, which synthesis would
+  // otherwise share between the channels.
   logic       gap_reached;            // distance >= gap
   logic       gap_passed;             // distance - 1 >= gap
   logic       fraction_below;         // bits 7:0 of T below the last peak's
@@ -240,8 +245,8 @@ module tbs_burst_framer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s6_continued <= '0;
-      s6_started <= '0;
+      s6_continued <= CONTINUED_AT_RESET;
+      s6_started <= STARTED_AT_RESET;
       s6_close_state <= HUNT;
       s6_close_error <= 1'b0;
       s6_continued_stripe <= '0;

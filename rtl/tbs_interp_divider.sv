@@ -131,15 +131,16 @@ module tbs_interp_divider (
   end
 
   // S4 TO S6
-  // Bits 5 and 4, 3 and 2, then 1 and 0. The remainder after bits 3 and 2
-  // is picked at the start of s6, which balances s5 against s6, because the
-  // last pair needs no remainder.
+  // Bits 5 and 4, 3 and 2, then 1 and 0. Each remainder is picked at the
+  // start of the next stage, which leaves the last pair, whose remainder is
+  // not needed, as deep as the others.
   row_t        s4_next;
   row_t        s5_next;
   /* verilator lint_off UNUSEDSIGNAL */
   row_t        s6_next;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [18:0] s4_remainder;
+  logic [18:0] s4_upper;
+  logic [18:0] s4_lower;
   logic [18:0] s4_span;
   logic [20:0] s4_triple;
   logic [3:0]  s4_quotient;
@@ -150,12 +151,13 @@ module tbs_interp_divider (
   logic [5:0]  s5_quotient;
 
   assign s4_next = divide_pair(s3_remainder, s3_span, s3_triple);
-  assign s5_next = divide_pair(s4_remainder, s4_span, s4_triple);
+  assign s5_next = divide_pair(s4_quotient[1] ? s4_upper : s4_lower, s4_span, s4_triple);
   assign s6_next = divide_pair(s5_quotient[1] ? s5_upper : s5_lower, s5_span, s5_triple);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s4_remainder <= '0;
+      s4_upper <= '0;
+      s4_lower <= '0;
       s4_span <= '0;
       s4_triple <= '0;
       s4_quotient <= '0;
@@ -166,7 +168,8 @@ module tbs_interp_divider (
       s5_quotient <= '0;
       s6_quotient <= '0;
     end else begin
-      s4_remainder <= s4_next.bits[1] ? s4_next.upper : s4_next.lower;
+      s4_upper <= s4_next.upper;
+      s4_lower <= s4_next.lower;
       s4_span <= s3_span;
       s4_triple <= s3_triple;
       s4_quotient <= {s3_quotient, s4_next.bits};
