@@ -75,11 +75,11 @@ module tbs_burst_framer (
   // GAP TEST
   // The stamp distance to the last peak is taken from the early stamp in two
   // halves. At s6 it is compared with the gap and the peak's fraction with
-  // the last peak's, and the burst test is decided there: the elapsed time
-  // is the stamp distance, less one when the fraction falls below the last
-  // peak's. The last stamp is kept in halves, each replaced just after its
-  // own half of the distance has read it. Peaks are at least two edges
-  // apart, so the next peak reads the new value.
+  // the last peak's, and the burst test at s7 takes the elapsed time as the
+  // stamp distance, less one when the fraction falls below the last peak's.
+  // The last stamp is kept in halves, each replaced just after its own half
+  // of the distance has read it. Peaks are at least two edges apart, so the
+  // next peak reads the new value.
   logic [11:0] last_stamp_low;
   logic [11:0] last_stamp_high;
   logic [12:0] distance_low;
@@ -222,26 +222,21 @@ module tbs_burst_framer (
   end
 
   // S6
-  // The burst test is decided, and the state is decoded for both of its
-  // outcomes. Peaks are at least two edges apart and no idle timeout falls
-  // while one is on its way, so the state does not change between this edge
-  // and the peak's own. The decodes reset to their value in the reset state,
-  // so that their constant fields need no flop, which synthesis would
-  // otherwise share between the channels.
-  logic       gap_reached;            // distance >= gap
-  logic       gap_passed;             // distance - 1 >= gap
-  logic       fraction_below;         // bits 7:0 of T below the last peak's
+  // The gap and the fraction are compared, and the state is decoded for both
+  // outcomes of the burst test. Peaks are at least two edges apart and no
+  // idle timeout falls while one is on its way, so the state does not change
+  // between this edge and the peak's own. The decodes reset to their value
+  // in the reset state, so that their constant fields need no flop, which
+  // synthesis would otherwise share between the channels.
   operation_t s6_continued;
   operation_t s6_started;
   logic [2:0] s6_close_state;
   logic       s6_close_error;
   logic [2:0] s6_continued_stripe;
   logic       s6_frame_closing;       // state C with three stripes
-  logic       s6_new_burst;
-
-  assign gap_reached = s5_distance >= {8'd0, gap};
-  assign gap_passed = (s5_distance > {8'd0, gap}) | (s5_distance == 24'd0);
-  assign fraction_below = time_low_next < s7_time[7:0];
+  logic       s6_gap_reached;         // distance >= gap
+  logic       s6_gap_passed;          // distance - 1 >= gap
+  logic       s6_fraction_below;      // bits 7:0 of T below the last peak's
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,7 +246,9 @@ module tbs_burst_framer (
       s6_close_error <= 1'b0;
       s6_continued_stripe <= '0;
       s6_frame_closing <= 1'b0;
-      s6_new_burst <= 1'b0;
+      s6_gap_reached <= 1'b0;
+      s6_gap_passed <= 1'b0;
+      s6_fraction_below <= 1'b0;
     end else begin
       s6_continued <= continued;
       s6_started <= started;
@@ -259,7 +256,9 @@ module tbs_burst_framer (
       s6_close_error <= close_error;
       s6_continued_stripe <= continued_stripe;
       s6_frame_closing <= framer_state == STATE_C && stripe_count == 3'd3;
-      s6_new_burst <= (stripe_count == 3'd0) | (fraction_below ? gap_passed : gap_reached);
+      s6_gap_reached <= s5_distance >= {8'd0, gap};
+      s6_gap_passed <= (s5_distance > {8'd0, gap}) | (s5_distance == 24'd0);
+      s6_fraction_below <= time_low_next < s7_time[7:0];
     end
   end
 
@@ -269,7 +268,7 @@ module tbs_burst_framer (
   logic [2:0] stripe;
   operation_t operation;
 
-  assign new_burst = s6_new_burst;
+  assign new_burst = (stripe_count == 3'd0) | (s6_fraction_below ? s6_gap_passed : s6_gap_reached);
   assign burst_state = new_burst ? s6_close_state : framer_state;
   assign stripe = new_burst ? 3'd0 : s6_continued_stripe;
   assign operation = new_burst ? s6_started : s6_continued;
