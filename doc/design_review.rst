@@ -34,8 +34,8 @@ First reading
      - medium
      - The dividend 2^16 abs(2AB - AC) + AC over 2AC rounds the magnitude, and
        sign and saturation come from the operand stage. The second cut brings
-       back a correction stage (s23), for the SRT divider's last residual
-       sign, and its balance is open (S1 below).
+       back a correction stage (s23, s18 in the third cut), for the SRT
+       divider's last residual sign, and its balance is open (S1 below).
      - ``arithmetic`` (ties of both signs, both saturation limits); model unit
        tests; stage-balance script on the routed database
    * - O3
@@ -218,8 +218,9 @@ and the balance of the cut.
        s23 (residual sign and a 2:1 pick) are a few gate levels, against the
        filter stage, so the spread can exceed the 0.8 ns stage-balance target.
      - medium
-     - Open. Placement of the cut shows s9, s11, s12 and s13 2 to 3 ns lighter
-       than s1 (run 012). Merging light stages also wins back latency margin.
+     - Open in this cut. Placement shows s9, s11, s12 and s13 2 to 3 ns
+       lighter than s1 (run 012). The third cut (below) merges the light
+       stages and places within 0.772 ns (run 013e).
      - stage-balance script on the placed and routed databases
    * - S2
      - The specification named only two wide carries after the filter; the
@@ -236,3 +237,87 @@ and the balance of the cut.
      - low
      - README and verification notes give 24.
      - ``workload`` latency figures
+
+Review of the third cut
+-----------------------
+
+The third cut answers S1. It takes the fraction bits two a stage, compares the
+whole fraction as it leaves the divider, adds bits 30:13 of the frame sums in
+one stage with the leading-zero count of AC, and loads the divider's residual
+straight from the framer's registers. The latency falls from 24 to 19 cycles.
+Its placement (run 013e) spreads the stages over 0.772 ns, from s5 at
+-0.014 ns to s2 at +0.758 ns, against 3.51 ns for the second cut (run 012d).
+The routed database has not been built. We worked the cases below through the
+new RTL, each against the model or a planted fault, and the bench, the formal
+and four-state checks and the interpolation check pass on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A fraction row with 4R = 3s exactly (256 a = k s where the two bits of
+       the pair are 11). 4R - 3s is then zero, and a row that forms 3s as
+       ~s + ~2s with only one of its two correcting ones takes 10 and leaves
+       a remainder of s. A carry-in of 0 in that row fails 19,646 of the
+       interpolation check's peaks.
+     - high
+     - 3s is formed once at s3 from the resolved divisor, and each row
+       subtracts it with the usual carry-in of one.
+     - ``make interp`` (both sides of every quotient boundary, spans of 1 to
+       18 bits)
+   * - T2
+     - Fractions 0x41 and 0x40 behind equal stamp distances. The second cut
+       compared bits 7:1 a stage ahead and bit 0 at the burst test, but bits 1
+       and 0 now arrive together, and a compare of bits 7:2 alone takes the
+       two as level. A compare that counts equal fractions as below fails the
+       ``arithmetic`` and ``frame_errors`` runs.
+     - high
+     - The whole low byte of T is compared at s6 from the divider's bits
+       ahead of their register.
+     - ``arithmetic`` (gaps equal to the setting), ``frame_errors``
+   * - T3
+     - A new K landing at the sample just after the C3 confirming sample. K is
+       now taken with the C3 peak at s5, so its copy moves from seven edges
+       after the landing to four, beside the gap. The bench changed K only
+       two and three samples after the confirming sample, and a copy one edge
+       early or late passed every run.
+     - high
+     - ``commit_gap`` lands a new K at the confirming sample (channels 0 and 1)
+       and one sample after it (channels 2 and 3). Both faults now fail it.
+     - ``commit_gap``
+   * - T4
+     - The leading zeros of AC taken from the sum registers, which still hold
+       the C2 stripe's AC at s8. The shift then leaves the divisor out of
+       [2^30, 2^31), and every run that reports a position fails.
+     - high
+     - The count is taken from the sum as it is formed at s8. The peak that
+       completes a frame (C3) always updates AC, so the count is never stale
+       on that edge.
+     - every run with position reports
+   * - T5
+     - The divider's sequence started from the framer's s8 flag, so the load
+       strobe, decoded from the count, came one edge late and every position
+       word left at 20 in the first bench run.
+     - medium
+     - The count starts from ``s7_frame_done``, so the residual loads at edge 9
+       and the word leaves at 19.
+     - latency figures of every run
+   * - T6
+     - Synthesis names a register after a wire that it drives, so registers
+       that drive a unit's port, or a renamed copy, fell out of the stage
+       groups: the leading-zero count at s8, the low sums and error word at
+       s7, the peak flags at s2 to s6, and the burst decision at s6 while it
+       was read as ``new_burst``. The stage report then missed the deepest
+       paths of s8 and s6.
+     - medium
+     - Every such port carries its stage prefix, and the burst test reads the
+       s6 registers by their own names. The unit synthesis of one channel
+       grouped 11 registers in s8 before the ports were renamed and 93 after.
+     - stage report (register count of each stage)
+

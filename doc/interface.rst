@@ -372,10 +372,10 @@ register:
 ============== ============================================== =======
 Report         Trigger sample                                 Edges
 ============== ============================================== =======
-position       confirming sample of stripe C3                 24
-speed          confirming sample of stripe C3                 33
-LPOS           confirming sample of stripe C3                 34
-frame error    confirming sample of the peak (burst count),   11
+position       confirming sample of stripe C3                 19
+speed          confirming sample of stripe C3                 28
+LPOS           confirming sample of stripe C3                 29
+frame error    confirming sample of the peak (burst count),   8
                the 65536th idle sample (idle timeout)         4
 ============== ============================================== =======
 
@@ -383,7 +383,7 @@ Only one word enters a lane per edge. If two are due at the same edge, the order
 of priority is position, speed, LPOS, frame error, and the others wait one edge
 each in a holding register of their own kind. A word whose holding register is
 still full is dropped and counted. Position words never wait, so the latency of
-the position word is exactly 24 cycles whatever the traffic. When the lane is
+the position word is exactly 19 cycles whatever the traffic. When the lane is
 full, the word is dropped, the drop counter counts it and the sticky overflow
 flag is set. Every dropped report, for a full lane, a full holding register or
 a stopped crossing, counts and sets the flag alike.

@@ -61,20 +61,27 @@ Each of the four channels has its own copy of every unit below.
   an enable multiplexer.
 * **Peak detector and interpolation.** The peak test and the first quotient bit
   (y[n+1] against y[n-1]) in one stage, then r = floor(256 a / (a + b)) as a
-  restoring division of one quotient bit a stage. Every 20-bit trial difference
-  is split into halves, and the low half of the next row's trial is formed a
-  stage ahead for both outcomes of the row before.
+  restoring division. Bit 6 takes one stage, from trial differences whose
+  halves were formed with the peak test, and 3s is formed beside it. Bits 5 to
+  0 take two a stage: 4R - s, 4R - 2s and 4R - 3s are formed side by side, and
+  the largest multiple that leaves no borrow gives both bits and the next
+  remainder. Each remainder is picked at the start of the next stage, which
+  keeps the last pair, whose remainder is not needed, as deep as the others.
 * **Burst framer.** Groups peaks into bursts by the gap setting, classifies them
   A, B, C and D by their stripe counts (5, 5, 4, 4), keeps the sums of the stripe
   times and the pulse-shift metrics, and completes a frame at the fourth C
   stripe. The gap test runs on the peak's stamp before its fraction is known,
-  and the sums advance in three chunks a stage apart. A saturating idle counter
-  ends an open frame after 65536 samples without a peak.
+  and the fraction is compared with the last peak's as it leaves the divider,
+  a stage ahead of the burst test. The sums advance in two steps, bits 12:0
+  with the burst test and bits 30:13 a stage later, where the leading zeros of
+  AC are also counted. A saturating idle counter ends an open frame after 65536
+  samples without a peak.
 * **Ratio divider.** One radix-2 SRT divider with a carry-save residual computes
   the position P, then the speed S from the same frame, 16 quotient bits each at
-  two bits a cycle. AC is normalized first, so both divisors lie in [2^30,
-  2^31). The rounding is folded into the dividend, and a correction stage takes
-  Q or Q - 1 by the sign of the last residual and saturates the word.
+  two bits a cycle. AC is normalized by the framer's leading-zero count as the
+  residual is loaded, so both divisors lie in [2^30, 2^31). The rounding is
+  folded into the dividend, and a correction stage takes Q or Q - 1 by the sign
+  of the last residual and saturates the word.
 * **LPOS detector.** A four-state Viterbi decoder with register exchange, run
   once per frame on the two clipped pulse-shift metrics, and a 36-bit window
   that reports the word at its sync pattern.
@@ -133,30 +140,40 @@ Edge  Stage                                                     Registers
 ===== ========================================================= =====================
 0     input register                                            ``s0_``
 1     filter products and partial-sum add                       ``s1_``
-2     peak test, fraction bit 7, low halves of the first rows   ``s2_``
-3     fraction bit 6, stamp                                     ``s3_``
-4-9   fraction bits 5 to 0, one a stage; gap test at 4 to 6     ``s4_`` to ``s9_``
-10    burst state, bits 8:0 of the sums                         ``s10_``
-11    bits 19:9 of the sums                                     ``s11_``
-12    bits 30:20 of the sums, AC and D complete                 ``s12_``
-13    AC normalized by whole bytes                              ``s13_``
-14    remaining shift, dividend loaded as a carry-save pair     ``s14_``
-15-22 ratio divider, two SRT digits a step, 8 steps             ``s14_``
-23    quotient corrected, position word saturated               ``s23_``
-24    position word into the report lane                        lane
+2     peak test, fraction bit 7, halves of the bit 6 trials     ``s2_``
+3     fraction bit 6, stamp, 3s                                 ``s3_``
+4     fraction bits 5 and 4, low half of the gap distance       ``s4_``
+5     remainder picked, fraction bits 3 and 2, high half of the ``s5_``
+      gap distance
+6     remainder picked, fraction bits 1 and 0, gap and fraction ``s6_``
+      compares, framer state decoded for both burst outcomes
+7     burst test, framer state, bits 12:0 of the sums           ``s7_``
+8     bits 30:13 of the sums, leading zeros of AC               ``s8_``
+9     AC and D shifted, dividend loaded as a carry-save pair    ``s9_``
+10-17 ratio divider, two SRT digits a step, 8 steps             ``s9_``
+18    quotient corrected, position word saturated               ``s18_``
+19    position word into the report lane                        lane
 ===== ========================================================= =====================
 
-The latency is 24 cycles, the target itself. No stage after the filter forms a
-sum wider than 12 bits, because synthesis maps every adder that is off its own
-critical path as a ripple chain, which placement then stretches. Wider carries
-are formed only for comparisons: the peak test at edge 2, the gap compare at
-edge 6, the speed overflow test at edge 13 and the sign of the last residual
-at edge 23. The filter stage cannot be split, because the transposed
-loop closes one product and one add per cycle. Its depth (three Booth-selected
-multiples and the partial sum through two carry-save levels into an 18-bit add)
-sets the cut. The stage-balance target asks every internal stage of the
-pipeline to lie within 0.8 ns of the worst stage's setup slack in the routed
-database.
+The latency is 19 cycles, 5 under the target. The speed word follows at 28
+and the LPOS word at 29. Sums after the filter are kept to carry chains of 13
+bits at most, because synthesis maps every adder that is off its own critical
+path as a ripple chain, which placement then stretches. Where a stage needs a
+wider sum (the 22-bit differences of the fraction rows and bits 30:13 of the
+frame sums), the upper part is formed for both carries and picked by the lower
+part's carry out. Wider carries are formed only for comparisons: the peak test
+at edge 2, the gap and fraction compares at edge 6, the speed overflow test at
+edge 9 and the sign of the last residual at edge 18. The filter stage cannot be
+split, because the transposed loop closes one product and one add per cycle.
+Its depth (three Booth-selected multiples and the partial sum through two
+carry-save levels into an 18-bit add) sets the cut. The stage-balance target
+asks every internal stage of the pipeline to lie within 0.8 ns of the worst
+stage's setup slack in the routed database.
+
+Stage registers carry their stage's prefix, also where they drive a unit's
+port, because synthesis names a register after a wire that it drives and the
+stage report groups registers by that name. The framer's state and the
+filter's output history keep names of their own.
 
 Memories
 --------
@@ -195,8 +212,9 @@ The first full pass measures the real area with scan, clock trees and repair in,
 and the outline is then sized again. Run 011 measured 1.523 mm2 of cells after
 the clock tree; with 1% for the repair after global routing and the SRAMs that
 gives an L core of 3.633 mm2 and a die of 2,720 x 1,814 um. The second pipeline
-cut places 6% larger, so the outline grows again at its full pass. Utilization
-is always measured on the L core area.
+cut places 6% larger and the third about 3.5% smaller than the second (runs
+012d and 013), so the outline is sized again at the third cut's full pass.
+Utilization is always measured on the L core area.
 
 * The SRAMs sit in three face-to-face pairs. The pin edges of the two macros of a
   pair face a shared channel of 120 um, which holds the pair's capture

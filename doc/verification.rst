@@ -239,7 +239,7 @@ Line                            Value
 =============================== ============================================================
 
 The sign-off limits require at least 4.0 samples per cycle, a largest latency
-of at most 24 cycles, and the same latency in every run.
+of at most 24 cycles, and the same latency in every run. The third cut gives 19.
 
 Runs
 ----
@@ -264,7 +264,8 @@ Run              Covers
 ``commits``      commits in mid-stream on every channel, inside and between C bursts, a late
                  commit while valid is held low, the 2^23 boundary between a pending and a
                  late commit
-``commit_gap``   commits that land next to the confirming sample of a C3 stripe
+``commit_gap``   commits that land at the confirming sample of a C3 stripe (channels 0 and 1)
+                 and one sample after it (channels 2 and 3), each with a new K
 ``arithmetic``   rounding ties of both signs, speed saturation, flat tops on both sides, the
                  steepest fraction, two tape speeds, a slow-tape frame with a gap raised by a
                  commit
@@ -289,25 +290,26 @@ Run              Covers
 Results
 ~~~~~~~
 
-All twelve runs pass on the RTL, with Verilator 5.046 through ``signoff run
-signoff/tbs.toml --only design,bench`` (about 23 s for the bench check).
+All twelve runs pass on the RTL of the third pipeline cut, with Verilator 5.046
+through ``make bench``. The sign-off bench check was last run on the second cut
+(latency 24 in every run), and not again on this one.
 
 ================ ======== ========================= ================================
 Run              Servo    Latency (min/max cycles)  Other figures
                  edges
 ================ ======== ========================= ================================
-``workload``     26,001   24 / 24                   samples_per_cycle 4.0000
+``workload``     26,001   19 / 19                   samples_per_cycle 4.0000
 ``registers``    20,101   no position report
-``commits``      21,601   24 / 24
-``commit_gap``   19,601   24 / 24
-``arithmetic``   194,552  24 / 24
-``frame_errors`` 117,637  24 / 24
-``history``      22,601   24 / 24
-``overflow``     21,601   24 / 24
-``reset_servo``  18,101   24 / 24
-``reset_fabric`` 15,601   24 / 24
-``disabled``     16,601   24 / 24
-``lpos``         55,601   24 / 24
+``commits``      21,601   19 / 19
+``commit_gap``   19,601   19 / 19
+``arithmetic``   194,552  19 / 19
+``frame_errors`` 117,637  19 / 19
+``history``      22,601   19 / 19
+``overflow``     21,601   19 / 19
+``reset_servo``  18,101   19 / 19
+``reset_fabric`` 15,601   19 / 19
+``disabled``     16,601   19 / 19
+``lpos``         55,601   19 / 19
 ================ ======== ========================= ================================
 
 Bench self-test
@@ -369,7 +371,9 @@ The figures are those of the design with the second pipeline cut (latency 24),
 The ``lpos`` run then gained a burst-count error inside the detector's
 seven-edge window on every channel, which catches ``restart_pending`` stuck at
 0, and the ``arithmetic`` run gained frames whose gap equals the setting and
-quotients one unit either side of a rounding boundary.
+quotients one unit either side of a rounding boundary. The draw has not been
+run on the third cut, whose register names differ, so mutant 9 below names a
+register that the third cut no longer has.
 
 Survivors
 ~~~~~~~~~
@@ -413,9 +417,10 @@ design,bench`` is the reference result.
 Checks outside the bench
 ------------------------
 
-Three checks of our own cover what the bench cannot see. Each was shown to
-fail on a planted fault, and the faults are kept as the sign-off's
-``[[fault]]`` entries, so every full sign-off run repeats them.
+Four checks of our own cover what the bench cannot see. Each was shown to
+fail on a planted fault, and the faults of all but the interpolation check are
+kept as the sign-off's ``[[fault]]`` entries, so every full sign-off run
+repeats them.
 
 * ``tests/formal/run.sh`` (``make formal``) checks the commit timer with
   SymbiYosys against a reference of the landing rule, fed with the registered
@@ -435,6 +440,14 @@ fail on a planted fault, and the faults are kept as the sign-off's
   the first cycles does not return ``54425331``. A response lane whose read
   side is never cleared (``tests/faults/uncleared_response_lane.patch``) fails
   it.
+* ``tests/interp/run.sh`` (``make interp``) runs the peak detector in
+  Verilator against floor(256 a / (a + b)) and the stamp, on both sides of
+  every quotient boundary 256 a = k s for spans of 1 to 18 bits, at the
+  operand limits and on 400,000 random peaks over every magnitude (409,205
+  peaks in all), and checks the early low byte of T at s5 as well. A carry-in
+  of 0 in the 4R - 3s row fails 19,646 of them, and a bit 0 that ignores the
+  borrow of 4R - 2s fails 296,278. These two faults were planted by hand and
+  are not sign-off entries.
 * ``scripts/checks/`` hold the placed design to the floorplan and scan targets
   (``floorplan.py``), count every register's loads through buffers and
   inverters (``fanout.py``, at most 20), and shift a pattern through all eight
