@@ -11,8 +11,8 @@ include flow/rules.mk
 .PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks
 
 help:
-	@echo "make test        what CI runs: model tests, formal and four-state checks,"
-	@echo "                 bench and mutants, the flow to placement with its checks"
+	@echo "make test        what CI runs: model tests, formal, four-state and interpolation"
+	@echo "                 checks, bench and mutants, the flow to placement with its checks"
 	@echo "make cases       regenerate the bench vectors from the reference model"
 	@echo "make bench       run every bench case"
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
@@ -84,4 +84,4 @@ handoff: final
 	rm $(HANDOFF)/tbs_top_abstract.lef
 
 # CI
-test: model-test formal four-state signoff-ci checks early
+test: model-test formal four-state interp signoff-ci checks early

@@ -18,3 +18,8 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012c,1bff0e6 merged design through CI (make test),detailed placement,-0.544,-4.81,-0.271,,,1481895,77689
 012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,detailed route (0 violations; antenna repair not finished),,,,0,0,,
 012d,4ef93c7 repair after placement bounded at 1600 moves (CI run),detailed placement,-0.191,-1.62,-0.271,,,1481646,77678
+013a,8cc34be third pipeline cut (latency 19),detailed placement,-0.273,-3.17,-0.271,,,1435490,79917
+013b,c93f507 third cut: 3s at s3 and sums split 13/9/9,detailed placement,-0.049,-0.25,-0.272,,,1424010,77793
+013c,3912817 third cut: s5 remainder picked in s6,detailed placement,-0.282,-7.71,-0.289,,,1430542,78237
+013d,be3b8c2 third cut: every remainder picked in the next stage,detailed placement,-0.236,-2.97,-0.286,,,1436217,78114
+013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.772 ns),detailed placement,-0.043,-0.08,-0.291,,,1429803,77577

@@ -20,10 +20,11 @@ to 900 pixels with ImageMagick.
 ## Status
 
 The design is **not signed off**. Figures below name the run that gave them;
-the run records in `runs/` give the commit of each. The present RTL (second
-pipeline cut, latency 24) has been placed (runs 012b to 012d; 012c and 012d
-are full `make test` runs from clean clones, 012d of commit 4ef93c7, whose
-flow is the present one). The full pass ran on
+the run records in `runs/` give the commit of each. The present RTL (third
+pipeline cut, latency 19) has been placed (runs 013a to 013e, the last of
+commit 3418296, in a local build rather than through CI). The second cut
+(latency 24) went through CI in runs 012c and 012d, 012d of commit 4ef93c7,
+whose flow is the present one. The full pass ran on
 the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
 period, through the clock tree, a global route without overflow and a
 detailed route that converged to no violation in 1 h 14 min; its antenna
@@ -33,28 +34,29 @@ full sign-off run exists yet.
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Samples per cycle, four channels | 4.0 | 4.0 | bench `workload` | met |
-| Latency, completing sample to lane register | at most 24 cycles | 24 in every run, no spread (no margin left) | bench, all runs | met |
+| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread | bench, all runs | met |
 | Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 | sign-off `mutants` | met |
-| Line / branch coverage | 90% | 100% / 99.6% | sign-off `coverage` | met |
-| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.191 ns (TNS -1.6 ns, 37 endpoints) | 012d (CI run of 4ef93c7) | met at placement |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 on the second cut, not run on the third | sign-off `mutants` | open |
+| Line / branch coverage | 90% | 100% / 99.6% on the second cut, not run on the third | sign-off `coverage` | open |
+| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.043 ns (TNS -0.08 ns, 10 endpoints) | 013e | met at placement |
 | Setup at slow corner, clk_servo, routed | WNS 0 | -1.51 ns at global route, RTL of run 011 | 012a | open |
-| Setup at slow corner, clk_fabric | WNS 0 | +0.25 ns placed (012d), +0.77 ns at global route (012a) | 012a, 012d | met so far |
+| Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed (013e), +0.77 ns at global route (012a) | 012a, 013e | met so far |
 | Hold at fast corner | met | -0.060 ns at global route after hold repair | 012a | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 3.5 ns (s1 -0.03, s9 +3.49) | 012d | open |
-| Register fanout after placement | at most 20 loads | 20 | 012d | met |
-| Utilization on the L core area | 54% +- 1 (final) | 54.2% at global route with the RTL of run 011; the present RTL places 6% larger | 012a, 012b | open |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 0.772 ns (s5 -0.014, s2 +0.758; 3.51 ns in 012d) | 013e | met at placement, routing open |
+| Register fanout after placement | at most 20 loads | at most 20 | 013e | met |
+| Utilization on the L core area | 54% +- 1 (final) | 54.2% at global route with the RTL of run 011; the present RTL places at 51.1%, 3.5% smaller than the second cut | 012a, 013e | open |
 | Global route overflow | none | 0 | 012a | met |
-| Scan chains | 8 within 10% | 8 of 1,621 to 1,622 flops, 4 lockup latches | 012d | met at placement |
+| Scan chains | 8 within 10% | 8 of 1,496 to 1,497 flops, 5 lockup latches | 013e | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | Detailed routing | no violation | 0 after seven iterations; antenna repair (75 and 21 diodes) not finished | 012a | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
 
-Closed: the function (bit-exact bench, throughput, fixed latency), mutants and
-coverage, the floorplan and scan targets at placement, the crossing list
-(sign-off `crossings` passes on the placed database), the fanout target, a
+Closed: the function (bit-exact bench, throughput, fixed latency), the
+floorplan and scan targets at placement, the crossing list
+(sign-off `crossings` passed on run 012d's placed database), the fanout target, a
 global route without overflow, and placed timing within 5% of the period on
-both clocks. Open: stage balance, the outline sized again for the present RTL,
+both clocks. Open: stage balance in the routed database, mutants and coverage
+on the third cut, the outline sized again for the present RTL,
 the routed database, GDS and the whole sign-off in both modes on the present
 RTL, the SRAM clock pins early on the tree, and the hand-off views. Open items
 stand in `signoff/pending` with their figures.
@@ -66,7 +68,7 @@ stand in `signoff/pending` with their figures.
 | `rtl/` | SystemVerilog, one module per file; top `tbs_top` |
 | `model/` | Python reference model and the generator of the bench vectors |
 | `tb/`, `tests/cases/` | self-checking testbench and its vectors (generated by `make cases`) |
-| `tests/formal/`, `tests/fourstate/` | commit-wrap proof and four-state reset check |
+| `tests/formal/`, `tests/fourstate/`, `tests/interp/` | commit-wrap proof, four-state reset check and interpolation check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration by stage, floorplan generator, grid, scan, clone, report and hand-off scripts |
 | `scripts/checks/` | own checks on the databases: floorplan, fanout, stage balance, scan shift |
@@ -88,12 +90,12 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's unit tests, the commit-wrap proof, the four-state reset
-check, the sign-off checks that need only the sources (lock, design, bench,
+check, the interpolation check, the sign-off checks that need only the sources (lock, design, bench,
 coverage, mutants), the flow through placement with its constraint checks, the
 floorplan, scan and fanout checks on the placed database, and the sign-off's
 early check on that database.
 
-Other targets: `make cases`, `make bench`, `make place`, `make cts`,
+Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
 `make handoff` (GDS, LEF, Liberty at the slow and fast corners, netlist, scan
 chains, SPEF, SDC), `make signoff` (everything to GDS, the whole sign-off run
