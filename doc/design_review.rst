@@ -247,7 +247,9 @@ one stage with the leading-zero count of AC, and loads the divider's residual
 straight from the framer's registers. The latency falls from 24 to 19 cycles.
 Its placement (run 013e) spreads the stages over 0.772 ns, from s5 at
 -0.014 ns to s2 at +0.758 ns, against 3.51 ns for the second cut (run 012d).
-The routed database has not been built. We worked the cases below through the
+After the clock tree and global routing of the same run the spread is
+0.714 ns, with s6 deeper than the filter stage. The detailed route has not
+been built. We worked the cases below through the
 new RTL, each against the model or a planted fault, and the bench, the formal
 and four-state checks and the interpolation check pass on it.
 

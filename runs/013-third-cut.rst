@@ -233,13 +233,89 @@ On 013e's placed database the fanout check (no register above 20 loads) and
 the floorplan check pass, the latter with 8 scan chains of 1,496 to 1,497
 flops and 5 lockup latches (11,974 flops, against about 12,970 in 012d).
 
+Clock tree and global route of 013e
+-----------------------------------
+
+013e's placement was taken on with ``make grt FLOW_CPUS=8-11`` through the
+clock tree and global routing, and ``make cts`` then wrote the clock-tree
+stage report. Global routing ended with no overflow::
+
+    Metal2          417807        194972           46.67%             0 /  0 /  0
+    Metal3          697423        311324           44.64%             0 /  0 /  0
+
+.. list-table:: Worst setup slack by stage of 013e, slow corner (ns)
+   :header-rows: 1
+
+   * - Stage of the flow
+     - s1
+     - s2
+     - s3
+     - s4
+     - s5
+     - s6
+     - s7
+     - s8
+     - s9
+     - s18
+     - Spread
+   * - Placement
+     - -0.002
+     - +0.758
+     - +0.190
+     - +0.078
+     - -0.014
+     - +0.052
+     - +0.133
+     - +0.021
+     - +0.172
+     - +0.220
+     - 0.772
+   * - Clock tree
+     - -0.488
+     - +0.547
+     - +0.017
+     - -0.115
+     - -0.149
+     - -0.125
+     - -0.055
+     - -0.135
+     - -0.029
+     - +0.035
+     - 1.035
+   * - Global route
+     - -0.619
+     - -0.023
+     - -0.359
+     - -0.505
+     - -0.540
+     - -0.737
+     - -0.312
+     - -0.255
+     - -0.157
+     - -0.424
+     - 0.714
+
+At global route clk_servo reads -0.737 ns (TNS -69.3 ns, 381 endpoints),
+hold at the fast corner -0.017 ns, clk_fabric +0.345 ns, and the cells take
+55.7% of the L core. The worst path is now in s6::
+
+    -0.737  u_channel0.u_peak.u_interp.s5_quotient[1]$_DFF_PN0__clone2/Q -> u_channel0.u_framer.s6_fraction_below$_DFF_PN0_/D
+
+The spread passes ``stage_balance.py`` at placement and at global route but
+not at the clock tree, where the filter stage falls 0.5 ns and s2 stays
+light. s2 is the stage that the routed check is most likely to find light,
+and s6 (the last fraction pair into the fraction compare) is now deeper than
+the filter.
+
 Not done
 --------
 
-No clock tree, route or final database was built for the third cut, so the
-stage balance has not been measured where the target applies, and routing
-will move every stage by amounts like the noise above. Hold at the fast corner
-is -0.29 ns before the tree in every run, as in 012d, for the clock-tree stage
-to repair. The sign-off
+No detailed route or final database was built for the third cut, so the
+stage balance has not been measured where the target applies, and the
+detailed route will move every stage again. Hold at the fast corner is
+-0.29 ns before the tree in every run, as in 012d, and the clock-tree stage
+repairs it (+0.016 ns after the tree, -0.017 ns at global route). The sign-off
 bench, coverage and mutant checks were not run on it, and the outline was not
-sized again (the cut places about 3.5% smaller than 012d).
+sized again (the cut places about 3.5% smaller than 012d and comes to 55.7%
+of the L core at global route, against the 54% +- 1 asked of the final
+database).

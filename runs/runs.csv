@@ -23,3 +23,5 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 013c,3912817 third cut: s5 remainder picked in s6,detailed placement,-0.282,-7.71,-0.289,,,1430542,78237
 013d,be3b8c2 third cut: every remainder picked in the next stage,detailed placement,-0.236,-2.97,-0.286,,,1436217,78114
 013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.772 ns),detailed placement,-0.043,-0.08,-0.291,,,1429803,77577
+013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 1.035 ns),clock tree,-0.488,-46.11,0.016,,,1588003,82222
+013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.714 ns),global route,-0.737,-69.34,-0.017,0,,1598581,82951

@@ -24,7 +24,8 @@ the run records in `runs/` give the commit of each. The present RTL (third
 pipeline cut, latency 19) has been placed (runs 013a to 013e, the last of
 commit 3418296, in a local build rather than through CI). The second cut
 (latency 24) went through CI in runs 012c and 012d, 012d of commit 4ef93c7,
-whose flow is the present one. The full pass ran on
+whose flow is the present one. Run 013e was also taken through the clock tree
+and global routing. The full pass ran on
 the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
 period, through the clock tree, a global route without overflow and a
 detailed route that converged to no violation in 1 h 14 min; its antenna
@@ -39,13 +40,13 @@ full sign-off run exists yet.
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 on the second cut, not run on the third | sign-off `mutants` | open |
 | Line / branch coverage | 90% | 100% / 99.6% on the second cut, not run on the third | sign-off `coverage` | open |
 | Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.043 ns (TNS -0.08 ns, 10 endpoints) | 013e | met at placement |
-| Setup at slow corner, clk_servo, routed | WNS 0 | -1.51 ns at global route, RTL of run 011 | 012a | open |
-| Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed (013e), +0.77 ns at global route (012a) | 012a, 013e | met so far |
-| Hold at fast corner | met | -0.060 ns at global route after hold repair | 012a | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | placed spread 0.772 ns (s5 -0.014, s2 +0.758; 3.51 ns in 012d) | 013e | met at placement, routing open |
+| Setup at slow corner, clk_servo, routed | WNS 0 | -0.737 ns at global route (TNS -69.3 ns, 381 endpoints) | 013e | open |
+| Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed, +0.35 ns at global route | 013e | met so far |
+| Hold at fast corner | met | -0.017 ns at global route after hold repair | 013e | open |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | spread 0.772 ns placed (3.51 ns in 012d), 1.035 ns after the clock tree, 0.714 ns at global route (s6 -0.737, s2 -0.023) | 013e | met at global route, detailed route open |
 | Register fanout after placement | at most 20 loads | at most 20 | 013e | met |
-| Utilization on the L core area | 54% +- 1 (final) | 54.2% at global route with the RTL of run 011; the present RTL places at 51.1%, 3.5% smaller than the second cut | 012a, 013e | open |
-| Global route overflow | none | 0 | 012a | met |
+| Utilization on the L core area | 54% +- 1 (final) | 51.1% placed, 55.7% at global route | 013e | open |
+| Global route overflow | none | 0 | 013e | met |
 | Scan chains | 8 within 10% | 8 of 1,496 to 1,497 flops, 5 lockup latches | 013e | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | Detailed routing | no violation | 0 after seven iterations; antenna repair (75 and 21 diodes) not finished | 012a | open |
