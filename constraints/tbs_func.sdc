@@ -12,15 +12,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # CASE ANALYSIS
 
-# The flow exports TBS_SCAN_FREE=1 and reads this file with both test pins free,
+# The flow exports TBS_SCAN_FREE=1 and reads this file with scan_enable free,
 # so that the scan shift paths get hold repair in the same run. Sign-off reads it
 # without the variable and sees the functional mode below.
 if {![info exists ::env(TBS_SCAN_FREE)] || !$::env(TBS_SCAN_FREE)} {
   # scan shift is off in functional mode
   set_case_analysis 0 [get_ports scan_enable]
-  # test mode is off, so the reset synchronizers are in the reset path
-  set_case_analysis 0 [get_ports test_mode]
 }
+
+# The flow holds test_mode too. Left free, its reset bypass put 5,854 recovery
+# endpoints at -0.62 ns on the functional period after the clock tree (run 013b),
+# a path that only the 40 ns shift mode has, and the bounded repair spent its
+# moves there.
+# test mode is off, so the reset synchronizers are in the reset path
+set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
 

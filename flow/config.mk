@@ -95,6 +95,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export ADDITIONAL_GDS = $(TBS_SRAM_DIR)/gds/$(TBS_SRAM).gds
 
+# ECO
+
+# Setup margin of the repair on the routed database. The flow extracts with
+# its nominal rules, while sign-off reads the slow corner at maximum RC.
+export TBS_ECO_SETUP_MARGIN = 0.05
+
 # FINAL
 
 export PRE_FINAL_REPORT_TCL = $(TBS_FLOW)/pre_final_report.tcl

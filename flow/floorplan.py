@@ -78,9 +78,46 @@ class Outline:
         return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in (self.lower_arm(), self.upper_arm()))
 
 
-def place_pairs(outline, settings, sram_width, sram_height):
-    channel = settings["channel"]
+def supply_straps(pdn_path):
+    text = pathlib.Path(pdn_path).read_text()
+    stripe = re.search(r"add_pdn_stripe -grid core -layer TopMetal1 -width ([\d.]+) -pitch ([\d.]+) -spacing ([\d.]+) -offset ([\d.]+)", text)
+    if not stripe:
+        raise SystemExit(f"floorplan.py: no TopMetal1 stripe of the core grid in {pdn_path}")
+    width, pitch, spacing, offset = (float(value) for value in stripe.groups())
+    return width, pitch, spacing, offset
+
+
+def holds_both_straps(outline, straps, x0, x1):
+    width, pitch, spacing, offset = straps
+    for first in (offset, offset + width + spacing):
+        start = outline.core_left + first
+        k = math.ceil((x0 - start) / pitch)
+        if start + k * pitch + width > x1:
+            return False
+    return True
+
+
+def strip_gap(outline, settings, straps, edge, direction):
+    # The strip between a pair and the edge that closes its channel must hold
+    # a TopMetal1 strap of each supply, or pdngen cannot reach the rails in it
+    # (PDN-0179 at a width of 2760 um). The gap grows a site at a time until
+    # it does.
     gap = snap_up(settings["pair_gap"], SITE_WIDTH)
+    halo = settings["halo"] + 1.0
+    while True:
+        if direction > 0:
+            x0, x1 = edge + halo, edge + gap - halo
+        else:
+            x0, x1 = edge - gap + halo, edge - halo
+        if holds_both_straps(outline, straps, x0, x1):
+            return gap
+        gap = round(gap + SITE_WIDTH, 3)
+        if gap > settings["pair_gap"] + straps[1]:
+            raise SystemExit("floorplan.py: no gap holds a strap of each supply")
+
+
+def place_pairs(outline, settings, straps, sram_width, sram_height):
+    channel = settings["channel"]
     placements = {}
 
     # Each pair stands a gap away from the die edge or the notch at the end of
@@ -92,13 +129,16 @@ def place_pairs(outline, settings, sram_width, sram_height):
     # with its lower edge on a row boundary.
     south_lower_y = outline.core_bottom
     south_upper_y = snap_up(south_lower_y + sram_height + channel, ROW_HEIGHT)
+    gap = strip_gap(outline, settings, straps, outline.core_left, 1)
     placements["shape"] = (round(outline.core_left + gap, 3), south_lower_y, south_upper_y)
+    gap = strip_gap(outline, settings, straps, outline.core_right, -1)
     history01_x = round(snap(outline.core_right - sram_width - gap, SITE_WIDTH), 3)
     placements["history01"] = (history01_x, south_lower_y, south_upper_y)
 
     # North pair: upper SRAM on the core's north edge, a gap west of the notch.
     north_upper_y = round(outline.core_top - sram_height, 3)
     north_lower_y = snap(north_upper_y - channel - sram_height, ROW_HEIGHT)
+    gap = strip_gap(outline, settings, straps, outline.core_notch_x, -1)
     history23_x = round(snap(outline.core_notch_x - sram_width - gap, SITE_WIDTH), 3)
     placements["history23"] = (history23_x, north_lower_y, north_upper_y)
     return placements
@@ -237,13 +277,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="flow/floorplan.toml")
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--pdn", default=str(pathlib.Path(__file__).with_name("pdn.tcl")))
     parser.add_argument("--out", default="build/flow/floorplan")
     args = parser.parse_args()
 
     settings = tomllib.loads(pathlib.Path(args.config).read_text())
     sram_width, sram_height = sram_size(args.sram_lef)
     outline = Outline(settings)
-    pairs = place_pairs(outline, settings, sram_width, sram_height)
+    straps = supply_straps(args.pdn)
+    pairs = place_pairs(outline, settings, straps, sram_width, sram_height)
     pins = pin_rows(outline, settings, pairs, sram_width)
 
     out = pathlib.Path(args.out)

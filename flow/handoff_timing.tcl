@@ -14,10 +14,15 @@ set ::clock_tree_built 1
 source $::env(TBS_ROOT)/constraints/tbs_func.sdc
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(TBS_HANDOFF)/tbs_top_$corner.lib
 
 # CONSTRAINTS
 
 if {$corner eq "slow"} {
   write_sdc $::env(TBS_HANDOFF)/tbs_top_func.sdc
 }
+
+# The model is written with ideal drivers at the inputs, because
+# write_timing_model counts the clock port's driving cell into every arc and
+# the chip's own drivers are added again at its level.
+set_drive 0 [all_inputs]
+write_timing_model -scene $corner $::env(TBS_HANDOFF)/tbs_top_$corner.lib

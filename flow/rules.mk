@@ -24,6 +24,7 @@ FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/po
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/pre_detail_route.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that
@@ -40,13 +41,15 @@ FLOW_SYNTH_SETTINGS := 1,/^\# FLOORPLAN/p
 FLOW_FLOORPLAN_SETTINGS := /^\# FLOORPLAN/,/^\# PLACEMENT/p
 FLOW_PLACE_SETTINGS := /^\# PLACEMENT/,/^\# CLOCK TREE/p
 FLOW_CTS_SETTINGS := /^\# CLOCK TREE/,/^\# ROUTING AND FILL/p
-FLOW_ROUTE_SETTINGS := /^\# ROUTING AND FILL/,/^\# FINAL/p
+FLOW_ROUTE_SETTINGS := /^\# ROUTING AND FILL/,/^\# ECO/p
+FLOW_ECO_SETTINGS := /^\# ECO/,/^\# FINAL/p
 FLOW_FINAL_SETTINGS := /^\# FINAL/,$$p
 $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_SYNTH_SETTINGS))
 $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_FLOORPLAN_SETTINGS))
 $(call flow_stamp,place,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_SETTINGS))
 $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS))
 $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS))
+$(call flow_stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_ECO_SETTINGS))
 $(call flow_stamp,final,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_SETTINGS))
 
 
@@ -97,8 +100,17 @@ cts: $(FLOW_REPORTS)/4_cts_tbs.rpt
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(FLOW_ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell
+
+# The last setup and hold misses are repaired on the routed database, with
+# extracted parasitics, by flow/eco.tcl. It writes 5_route.odb, the database
+# that the final stage reads, and copies it unchanged when nothing fails.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $@
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	$(FLOW_ORFS) do-5_route.sdc
 
 .PHONY: grt route
 grt: $(FLOW_REPORTS)/5_1_grt_tbs.rpt

@@ -1,0 +1,123 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(TBS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set setup_margin $::env(TBS_ECO_SETUP_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+define_process_corner -ext_model_index 0 X
+proc extracted_slacks {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  write_spef $spef
+  read_spef $spef
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "ECO $name: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+  report_tns -digits 3
+  return [list $setup $hold]
+}
+
+# ROUTED SLACK
+
+lassign [extracted_slacks before] setup hold
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  puts "ECO: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# CELLS AND NETS BEFORE THE REPAIR
+
+# The router keeps the wires of every net, so a net whose pins are moved,
+# resized or removed by the repair must lose its wire to be routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+
+# WIRES OF THE CHANGED NETS
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient old_nets
+    set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+      && $orient eq [$inst getOrient] && $old_nets eq $nets}]
+    dict unset before $name
+    if {$same} {
+      continue
+    }
+    foreach net $old_nets {
+      dict set changed $net 1
+    }
+  }
+  foreach net $nets {
+    dict set changed $net 1
+  }
+}
+dict for {name entry} $before {
+  foreach net [lindex $entry 3] {
+    dict set changed $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $before] cells removed, wires of $destroyed nets destroyed"
+global_route -end_incremental
+
+# DETAILED ROUTE OF THE CHANGED NETS
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extracted_slacks after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
