@@ -1,11 +1,12 @@
 import argparse
+import dataclasses
 import os
 import sys
 
 from model import stimulus as st
 from model.stimulus import (Builder, Geometry, apply_word, channel_address, commit_word, history_word,
                             read_word, shape_words, write_word)
-from model.tbs_model import TAPS_DEFAULT, simulate
+from model.tbs_model import TAPS_DEFAULT, Op, Simulation, simulate
 
 RUNS = {}
 
@@ -270,9 +271,32 @@ def commits(taps):
 
 # COMMIT ACROSS A VALID GAP
 
-def position_triggers(case, channel):
-    expectation = simulate(case)
-    return [trigger for _, trigger, word in expectation.reports[channel] if (word >> 57) & 0xF == 0]
+def confirming_samples(case, channel):
+    # The probe takes a sample on every line, so a trigger edge is the
+    # confirming sample's index plus one.
+    simulation = Simulation(case)
+    expectation = simulation.run()
+    frames = [trigger - 1 for _, trigger, word in expectation.reports[channel] if (word >> 57) & 0xF == 0]
+    peaks = [edge - 1 for edge in simulation.traces[0][channel].peak_edges]
+    return frames, peaks
+
+
+def move_stripe(stream, position, offset, amplitude):
+    stream.stripe(position, -amplitude)
+    stream.stripe(position + offset, amplitude)
+
+
+def require_edge(case, reports, commits, shift):
+    # Moves the named commits by one sample, which is what a copy that switches
+    # one edge early or late does while valid stays high, and asks every
+    # channel's reports to change.
+    moved = {commit_word(channel, index): commit_word(channel, index + shift) for channel, index in commits}
+    ops = [Op(op.code, op.at, moved.get(op.word, op.word), op.may_lose) for op in case.ops]
+    shifted = simulate(dataclasses.replace(case, ops=ops)).reports
+    for channel in range(4):
+        if reports[channel] == shifted[channel]:
+            raise SystemExit(f"{case.name}: channel {channel} reports the same with the commits "
+                             f"at {sorted({i for _, i in commits})} moved by {shift}")
 
 
 @run
@@ -287,17 +311,25 @@ def commit_gap(taps):
     st.frames(stream, t0, 40, geometry, coded)
     builder.streams = [stream] * 4
 
+    # D3 of frames 28 and 36 comes 15 samples after D2, so a gap of 14 splits
+    # the D burst and the usual 16 does not. No other stripe interval lies
+    # between the two.
+    wide = geometry.gap()
+    narrow = wide - 2
+    for number in (28, 36):
+        start = t0 + 2 * geometry.ac * number
+        move_stripe(stream, start + geometry.ac + geometry.ab(number) + 3 * geometry.spacing, 5,
+                    geometry.amplitude)
+
     shape = st.matched_taps()
     builder.send_all(1, shape_words(1, shape))
     k = 10000 * 4 * 256 * 140
     for channel in range(4):
-        builder.configure(1, channel, 1, threshold=3000, gap=geometry.gap(), k=k, index=1000)
+        builder.configure(1, channel, 1, threshold=3000, gap=wide, k=k, index=1000)
 
-    # Every line is valid on channels 0 and 2, so a trigger edge is the
-    # confirming sample's index plus one there.
     probe = builder.case()
-    triggers = position_triggers(probe, 0)
-    gaps = [triggers[8] - 1, triggers[17] - 1, triggers[26] - 1]
+    confirms, peaks = confirming_samples(probe, 0)
+    gaps = [confirms[8], confirms[17], confirms[26]]
     for number, confirm in enumerate(gaps):
         for pair, offset in (((0, 1), 4), ((2, 3), 1)):
             index = confirm + offset + number
@@ -315,10 +347,33 @@ def commit_gap(taps):
     builder.valid[13000:, (0, 2)] = False
     builder.valid[13060:, (1, 3)] = False
 
+    # Gap and K alone, each landing on a confirming sample or on the sample
+    # after it. A landing one after the confirming sample catches a copy that
+    # switches early, and a landing on it catches a late copy.
+    def d3_confirm(number):
+        return peaks[peaks.index(confirms[number]) + 4]
+
+    early_gap = d3_confirm(28) + 1
+    early_k = confirms[30] + 1
+    restore_gap = confirms[32] + 5
+    late_k = confirms[34]
+    late_gap = d3_confirm(36)
+    plan = ((early_gap, 0x02, narrow), (early_k, 0x03, k + 2_000_000_000), (restore_gap, 0x02, wide),
+            (late_k, 0x03, k), (late_gap, 0x02, narrow))
+    for index, offset, value in plan:
+        for channel in range(4):
+            builder.send_all(index - 300, [write_word(channel_address(channel, offset), value),
+                                           commit_word(channel, index)])
+
     builder.pause(13500)
     for channel in range(4):
-        read_channel(builder, 13500, channel, (0x21, 0x23, 0x24, 0x29, 0x2B))
+        read_channel(builder, 13500, channel, (0x21, 0x23, 0x24, 0x29, 0x2A, 0x2B))
     builder.drain_point()
+
+    case = builder.case()
+    reports = simulate(case).reports
+    for index, direction in ((early_gap, -1), (early_k, -1), (late_gap, 1), (late_k, 1)):
+        require_edge(case, reports, [(channel, index) for channel in range(4)], direction)
     return builder
 
 
