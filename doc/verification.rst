@@ -264,7 +264,10 @@ Run              Covers
 ``commits``      commits in mid-stream on every channel, inside and between C bursts, a late
                  commit while valid is held low, the 2^23 boundary between a pending and a
                  late commit
-``commit_gap``   commits that land next to the confirming sample of a C3 stripe
+``commit_gap``   commits that land next to the confirming sample of a C3 stripe, and on every
+                 channel gap and K commits that land on, or one sample after, the confirming
+                 sample of a C3 stripe or of a D3 stripe whose distance lies between the two
+                 gap settings
 ``arithmetic``   rounding ties of both signs, speed saturation, flat tops on both sides, the
                  steepest fraction, two tape speeds, a slow-tape frame with a gap raised by a
                  commit
@@ -286,11 +289,22 @@ Run              Covers
                  the detector
 ================ ============================================================================
 
+The gap and K commits of ``commit_gap`` each change that one setting alone.
+In two frames D3 comes 15 samples after D2, so a gap of 14 splits the D burst
+and the usual 16 does not, and K moves between two values that give
+different speed words. A commit that lands one sample after the confirming
+sample catches a copy that switches early, and one that lands on it catches
+a late copy. The generator refuses to write the case unless moving each of
+these commits by that one sample changes the reports of all four channels.
+
 Results
 ~~~~~~~
 
 All twelve runs pass on the RTL, with Verilator 5.046 through ``signoff run
-signoff/tbs.toml --only design,bench`` (about 23 s for the bench check).
+signoff/tbs.toml --only design,bench`` (about 23 s for the bench check). The
+``commit_gap`` row is from ``make bench`` after that run gained its gap and K
+commits. All twelve runs passed there with the figures below, and the sign-off
+bench check has not been repeated since.
 
 ================ ======== ========================= ================================
 Run              Servo    Latency (min/max cycles)  Other figures
@@ -314,8 +328,9 @@ Bench self-test
 ~~~~~~~~~~~~~~~
 
 Every check of the bench was seen to fail once on a bad input. The case faults
-were made in copies of the cases, and the port faults with a wrapper around the
-design that changed one port behaviour at a time.
+were made in copies of the cases, the port faults with a wrapper around the
+design that changed one port behaviour at a time, and the copy faults in the
+RTL itself, which was restored afterwards.
 
 ================================================== ==================================================
 Bad input                                          Result
@@ -342,7 +357,20 @@ a bad hex digit, op 07, a missing file             refused before the run starts
 ``fab_out_valid`` high in a fabric reset           valid high while the fabric domain is in reset
 responses swallowed at the port                    watchdog at the last drain point
 ``scan_out`` unknown (Icarus, stub design)         unknown value on the outputs
+the gap copy switched one edge early               mismatch on channel 0, report 58 of ``commit_gap``
+                                                   (a frame error in place of a position word)
+the K copy switched one edge early                 mismatch on channel 2, report 61 of ``commit_gap``
+                                                   (speed 23,782 in place of 9,929)
+the gap copy switched one edge late                mismatch on channel 0, report 74 of ``commit_gap``
+                                                   (a position word in place of a frame error)
+the K copy switched one edge late                  mismatch on channel 2, report 69 of ``commit_gap``
+                                                   (speed 23,782 in place of 9,929)
 ================================================== ==================================================
+
+Every other run passes with these four copy faults, and all twelve passed
+with them before ``commit_gap`` gained its gap and K commits. The two early
+faults are kept as ``tests/faults/early_gap_copy.patch`` and
+``tests/faults/early_k_copy.patch``, which apply with ``git apply``.
 
 Verilator simulates two states, so the check for unknown values acts only in a
 four-state simulator. The bench also compiles with Icarus Verilog
