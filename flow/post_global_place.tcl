@@ -1,3 +1,7 @@
+# SRAM CAPTURE REGISTERS
+
+source $::env(TBS_FLOW)/place_captures.tcl
+
 # REGISTER CLONES
 
 # Clones come first, so that the chains are stitched through them as well.

@@ -20,7 +20,8 @@ FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/design.json $(addprefix $(FLOW_ROOT)/,$(FLOW_RT
 	$(FLOW_ROOT)/constraints/tbs_func.sdc
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.py make_tracks.tcl \
 	fastroute.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) $(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
-FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/post_detail_place.tcl \
+FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/place_captures.tcl \
+	$(FLOW_ROOT)/flow/post_detail_place.tcl \
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/pre_detail_route.tcl
