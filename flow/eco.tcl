@@ -8,22 +8,13 @@ set block [ord::get_db_block]
 set setup_margin $::env(TBS_ECO_SETUP_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
-define_process_corner -ext_model_index 0 X
-proc extracted_slacks {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  write_spef $spef
-  read_spef $spef
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts "ECO $name: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
-  report_tns -digits 3
-  return [list $setup $hold]
-}
-
 # ROUTED SLACK
 
-lassign [extracted_slacks before] setup hold
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "ECO before: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+report_tns -digits 3
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -31,6 +22,8 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
 }
 
 # CELLS AND NETS BEFORE THE REPAIR
+
+remove_fillers
 
 # The router keeps the wires of every net, so a net whose pins are moved,
 # resized or removed by the repair must lose its wire to be routed again.
@@ -48,10 +41,19 @@ foreach inst [$block getInsts] {
 
 # REPAIR ON EXTRACTED PARASITICS
 
-remove_fillers
+# Setup is repaired by sizing and pin swaps only. Buffering builds its trees
+# from the global routes that the routed database keeps, which miss pins on
+# some nets, and stopped run 013c's first ECO with RSZ-0074. Nets that the
+# repair changes are estimated from placement, and the extracted values are
+# read over that estimate for the rest.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+  puts "ECO: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 
@@ -119,5 +121,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extracted_slacks after
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "ECO after, on the SPEF extracted before the repair: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -25,7 +25,7 @@ FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/pl
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/pre_detail_route.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that
@@ -109,6 +109,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # that the final stage reads, and copies it unchanged when nothing fails.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
 	rm -f $@
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 	$(FLOW_ORFS) do-5_route.sdc

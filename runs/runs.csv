@@ -18,3 +18,10 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012c,1bff0e6 merged design through CI (make test),detailed placement,-0.544,-4.81,-0.271,,,1481895,77689
 012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,detailed route (0 violations; antenna repair not finished),,,,0,0,,
 012d,4ef93c7 repair after placement bounded at 1600 moves (CI run),detailed placement,-0.191,-1.62,-0.271,,,1481646,77678
+013a,fb40b9f width 2760,floorplan (failed in pdngen: PDN-0179),,,,,,,
+013b,fb40b9f width 2800,detailed placement,-0.173,-1.70,-0.282,,,1483889,77870
+013b,fb40b9f width 2800,clock tree,-0.525,-48.48,0.034,,,1652323,82836
+013b,fb40b9f width 2800,global route,-0.760,-66.79,-0.010,0,,1663669,83609
+013c,33eb4de test_mode held in the flow view and SRAM captures at their pins,detailed placement,-0.017,-0.05,-0.270,,,1479928,77523
+013c,33eb4de test_mode held in the flow view and SRAM captures at their pins,clock tree,-0.372,-10.67,0.041,,,1646806,82474
+013c,33eb4de test_mode held in the flow view and SRAM captures at their pins,global route,-0.713,-15.58,-0.005,0,,1657035,83301
