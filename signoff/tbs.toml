@@ -73,6 +73,11 @@ to = ["scan_out"]
 reason = "scan_out is read by the tester in shift mode only, where both clock ports carry the one scan clock"
 
 [[allow]]
+what = "unread_input"
+names = ["fab_in_data[48]", "fab_in_data[49]", "fab_in_data[50]", "fab_in_data[51]", "fab_in_data[52]", "fab_in_data[53]", "fab_in_data[54]", "fab_in_data[55]"]
+reason = "bits 55:48 of an inbound word are ignored by the packet decoder, so synthesis removes them from the inbound FIFO"
+
+[[allow]]
 what = "latch"
 names = ["tbs_lockup_*"]
 reason = "lockup latches on the scan links that pass from one clock tree to the other"
