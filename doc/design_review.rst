@@ -220,7 +220,7 @@ and the balance of the cut.
      - medium
      - Open in this cut. Placement shows s9, s11, s12 and s13 2 to 3 ns
        lighter than s1 (run 012). The third cut (below) merges the light
-       stages and places within 0.772 ns (run 013e).
+       stages and places within 0.772 ns (run 014e).
      - stage-balance script on the placed and routed databases
    * - S2
      - The specification named only two wide carries after the filter; the
@@ -245,7 +245,7 @@ The third cut answers S1. It takes the fraction bits two a stage, compares the
 whole fraction as it leaves the divider, adds bits 30:13 of the frame sums in
 one stage with the leading-zero count of AC, and loads the divider's residual
 straight from the framer's registers. The latency falls from 24 to 19 cycles.
-Its placement (run 013e) spreads the stages over 0.772 ns, from s5 at
+Its placement (run 014e) spreads the stages over 0.772 ns, from s5 at
 -0.014 ns to s2 at +0.758 ns, against 3.51 ns for the second cut (run 012d).
 After the clock tree and global routing of the same run the spread is
 0.714 ns, with s6 deeper than the filter stage. The detailed route has not

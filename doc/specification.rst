@@ -213,7 +213,7 @@ and the outline is then sized again. Run 011 measured 1.523 mm2 of cells after
 the clock tree; with 1% for the repair after global routing and the SRAMs that
 gives an L core of 3.633 mm2 and a die of 2,720 x 1,814 um. The second pipeline
 cut places 6% larger and the third about 3.5% smaller than the second (runs
-012d and 013), so the outline is sized again at the third cut's full pass.
+012d and 014), so the outline is sized again at the third cut's full pass.
 Utilization is always measured on the L core area.
 
 * The SRAMs sit in three face-to-face pairs. The pin edges of the two macros of a

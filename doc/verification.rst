@@ -264,8 +264,10 @@ Run              Covers
 ``commits``      commits in mid-stream on every channel, inside and between C bursts, a late
                  commit while valid is held low, the 2^23 boundary between a pending and a
                  late commit
-``commit_gap``   commits that land at the confirming sample of a C3 stripe (channels 0 and 1)
-                 and one sample after it (channels 2 and 3), each with a new K
+``commit_gap``   commits that land next to the confirming sample of a C3 stripe, and on every
+                 channel gap and K commits that land on, or one sample after, the confirming
+                 sample of a C3 stripe or of a D3 stripe whose distance lies between the two
+                 gap settings
 ``arithmetic``   rounding ties of both signs, speed saturation, flat tops on both sides, the
                  steepest fraction, two tape speeds, a slow-tape frame with a gap raised by a
                  commit
@@ -286,6 +288,14 @@ Run              Covers
 ``lpos``         long LPOS streams on two channels, with a four-stripe B burst that restarts
                  the detector
 ================ ============================================================================
+
+The gap and K commits of ``commit_gap`` each change that one setting alone.
+In two frames D3 comes 15 samples after D2, so a gap of 14 splits the D burst
+and the usual 16 does not, and K moves between two values that give
+different speed words. A commit that lands one sample after the confirming
+sample catches a copy that switches early, and one that lands on it catches
+a late copy. The generator refuses to write the case unless moving each of
+these commits by that one sample changes the reports of all four channels.
 
 Results
 ~~~~~~~
@@ -316,8 +326,9 @@ Bench self-test
 ~~~~~~~~~~~~~~~
 
 Every check of the bench was seen to fail once on a bad input. The case faults
-were made in copies of the cases, and the port faults with a wrapper around the
-design that changed one port behaviour at a time.
+were made in copies of the cases, the port faults with a wrapper around the
+design that changed one port behaviour at a time, and the copy faults in
+copies of the RTL.
 
 ================================================== ==================================================
 Bad input                                          Result
@@ -344,7 +355,23 @@ a bad hex digit, op 07, a missing file             refused before the run starts
 ``fab_out_valid`` high in a fabric reset           valid high while the fabric domain is in reset
 responses swallowed at the port                    watchdog at the last drain point
 ``scan_out`` unknown (Icarus, stub design)         unknown value on the outputs
+the gap copy switched one edge early               mismatch on channel 0, report 58 of ``commit_gap``
+                                                   (a frame error in place of a position word)
+the K copy switched one edge early                 mismatch on channel 2, report 17 of ``commit_gap``
+                                                   (speed 24,123 in place of 10,072)
+the gap copy switched one edge late                mismatch on channel 0, report 74 of ``commit_gap``
+                                                   (a position word in place of a frame error)
+the K copy switched one edge late                  mismatch on channel 0, report 17 of ``commit_gap``
+                                                   (speed 10,072 in place of 24,123)
 ================================================== ==================================================
+
+The copy faults were run on the third cut, where the gap and K copies share
+one delay, so each fault splits them. The K faults are caught first by the
+earliest commit across a valid gap, which lands a new K on the C3 confirming
+sample on channels 0 and 1 and one sample after it on channels 2 and 3.
+Every other run passes with each of the four faults. The two early faults are kept as
+``tests/faults/early_gap_copy.patch`` and ``tests/faults/early_k_copy.patch``,
+which apply with ``git apply``.
 
 Verilator simulates two states, so the check for unknown values acts only in a
 four-state simulator. The bench also compiles with Icarus Verilog

@@ -18,10 +18,17 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 012c,1bff0e6 merged design through CI (make test),detailed placement,-0.544,-4.81,-0.271,,,1481895,77689
 012a,8c2bc6e RTL of run 011 on open SRAM channels and a 2720 um die,detailed route (0 violations; antenna repair not finished),,,,0,0,,
 012d,4ef93c7 repair after placement bounded at 1600 moves (CI run),detailed placement,-0.191,-1.62,-0.271,,,1481646,77678
-013a,8cc34be third pipeline cut (latency 19),detailed placement,-0.273,-3.17,-0.271,,,1435490,79917
-013b,c93f507 third cut: 3s at s3 and sums split 13/9/9,detailed placement,-0.049,-0.25,-0.272,,,1424010,77793
-013c,3912817 third cut: s5 remainder picked in s6,detailed placement,-0.282,-7.71,-0.289,,,1430542,78237
-013d,be3b8c2 third cut: every remainder picked in the next stage,detailed placement,-0.236,-2.97,-0.286,,,1436217,78114
-013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.772 ns),detailed placement,-0.043,-0.08,-0.291,,,1429803,77577
-013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 1.035 ns),clock tree,-0.488,-46.11,0.016,,,1588003,82222
-013e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.714 ns),global route,-0.737,-69.34,-0.017,0,,1598581,82951
+013a,fb40b9f width 2760,floorplan (failed in pdngen: PDN-0179),,,,,,,
+013b,fb40b9f width 2800,detailed placement,-0.173,-1.70,-0.282,,,1483889,77870
+013b,fb40b9f width 2800,clock tree,-0.525,-48.48,0.034,,,1652323,82836
+013b,fb40b9f width 2800,global route,-0.760,-66.79,-0.010,0,,1663669,83609
+013c,33eb4de test_mode held in the flow view and SRAM captures at their pins,detailed placement,-0.017,-0.05,-0.270,,,1479928,77523
+013c,33eb4de test_mode held in the flow view and SRAM captures at their pins,clock tree,-0.372,-10.67,0.041,,,1646806,82474
+013c,33eb4de test_mode held in the flow view and SRAM captures at their pins,global route,-0.713,-15.58,-0.005,0,,1657035,83301
+014a,8cc34be third pipeline cut (latency 19),detailed placement,-0.273,-3.17,-0.271,,,1435490,79917
+014b,c93f507 third cut: 3s at s3 and sums split 13/9/9,detailed placement,-0.049,-0.25,-0.272,,,1424010,77793
+014c,3912817 third cut: s5 remainder picked in s6,detailed placement,-0.282,-7.71,-0.289,,,1430542,78237
+014d,be3b8c2 third cut: every remainder picked in the next stage,detailed placement,-0.236,-2.97,-0.286,,,1436217,78114
+014e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.772 ns),detailed placement,-0.043,-0.08,-0.291,,,1429803,77577
+014e,3418296 third cut: burst test at s7 from s6 compares (stage spread 1.035 ns),clock tree,-0.488,-46.11,0.016,,,1588003,82222
+014e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.714 ns),global route,-0.737,-69.34,-0.017,0,,1598581,82951

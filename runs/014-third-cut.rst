@@ -1,4 +1,4 @@
-013 The third pipeline cut
+014 The third pipeline cut
 ==========================
 
 Run 012d placed the second cut with a stage spread of 3.51 ns, against the
@@ -33,14 +33,14 @@ each commit, with the formal, four-state and interpolation checks.
 Placements
 ----------
 
-013a placed the cut as first written (commit 8cc34be). The rows were a
+014a placed the cut as first written (commit 8cc34be). The rows were a
 carry-save level too deep, and s3 and s7 were light::
 
     FIGURE stage_s3_setup_wns_ns 0.754 (354 registers)
     FIGURE stage_s4_setup_wns_ns -0.273 (405 registers)
     FIGURE stage_s7_setup_wns_ns 0.830 (936 registers)
 
-013b (commit c93f507) forms 3s at s3, registers the burst decision at s6 and
+014b (commit c93f507) forms 3s at s3, registers the burst decision at s6 and
 moves the sums' split from 9/11/11 to 13/9/9 bits. The last fraction pair,
 which needs no remainder, was then 0.9 ns light as far as the stage report
 could see::
@@ -48,7 +48,7 @@ could see::
     FIGURE stage_s6_setup_wns_ns 0.935 (363 registers)
     0.935  u_channel2.u_peak.u_interp.s5_remainder[10]$_DFF_PN0_/Q -> u_channel2.u_peak.u_interp.s6_quotient[0]$_DFF_PN0__clone1/D
 
-013c (commit 3912817) picks the remainder of bits 3 and 2 at the start of s6.
+014c (commit 3912817) picks the remainder of bits 3 and 2 at the start of s6.
 s6 came to +0.460 ns, but the setup repair after placement, bounded at 1600
 moves, stopped with the filter stage at -0.29 ns::
 
@@ -57,22 +57,22 @@ moves, stopped with the filter stage at -0.29 ns::
 
 Before that repair (database ``3_4_place_resized``), s4 was a 2:1 pick deeper
 than s5, and the worst s7 path started at a flop of the started decode that
-synthesis had shared between all four channels. 013d (commit be3b8c2) picks
+synthesis had shared between all four channels. 014d (commit be3b8c2) picks
 every fraction remainder in the next stage and resets the decodes to their
 value in the reset state, so their constant fields need no flop. Its worst
-paths showed what 013b and 013c had hidden: synthesis had named the s6 flag
+paths showed what 014b and 014c had hidden: synthesis had named the s6 flag
 of the burst decision ``new_burst``, after the wire that read it, so the stage
 report left it out of s6::
 
     FIGURE stage_s6_setup_wns_ns 0.922 (339 registers)
     -0.213  u_channel0.u_peak.u_interp.s5_quotient[1]$_DFF_PN0__clone1/Q -> u_channel0.u_framer.new_burst$_DFF_PN0__clone7/D
 
-The s6 figures of 013b to 013d therefore leave out that path, and the true s6
-figure of 013d is -0.213 ns. 013e (commit 3418296) registers the
+The s6 figures of 014b to 014d therefore leave out that path, and the true s6
+figure of 014d is -0.213 ns. 014e (commit 3418296) registers the
 gap and fraction compares at s6 again and applies the burst test at s7, where
 the new-burst pick comes early enough not to lengthen the low sums.
 
-013e passes the stage-balance check at placement, with every stage but s2
+014e passes the stage-balance check at placement, with every stage but s2
 within 0.24 ns of the worst. The repair after placement finished within its
 bound this time::
 
@@ -106,7 +106,7 @@ first fraction rows (0.758 ns), and it has placed anywhere from +0.05 to
      - s9
      - s18
      - Spread
-   * - 013a
+   * - 014a
      - -0.037
      - +0.512
      - +0.754
@@ -118,7 +118,7 @@ first fraction rows (0.758 ns), and it has placed anywhere from +0.05 to
      - +0.077
      - -0.032
      - 1.103
-   * - 013b
+   * - 014b
      - -0.045
      - +0.697
      - +0.455
@@ -130,7 +130,7 @@ first fraction rows (0.758 ns), and it has placed anywhere from +0.05 to
      - -0.025
      - +0.222
      - 0.980
-   * - 013c
+   * - 014c
      - -0.282
      - +0.050
      - +0.323
@@ -142,7 +142,7 @@ first fraction rows (0.758 ns), and it has placed anywhere from +0.05 to
      - +0.044
      - +0.588
      - 0.870
-   * - 013d
+   * - 014d
      - -0.236
      - +0.523
      - +0.545
@@ -154,7 +154,7 @@ first fraction rows (0.758 ns), and it has placed anywhere from +0.05 to
      - +0.051
      - +0.813
      - 1.158
-   * - 013e
+   * - 014e
      - -0.002
      - +0.758
      - +0.190
@@ -167,7 +167,7 @@ first fraction rows (0.758 ns), and it has placed anywhere from +0.05 to
      - +0.220
      - 0.772
 
-The s6 figures of 013b to 013d leave out the burst decision's flag (above).
+The s6 figures of 014b to 014d leave out the burst decision's flag (above).
 
 Stage numbers name different logic in 012d, whose stages were s1 to s14 and
 s23 (s1 -0.026, s2 +0.398, s3 +0.234, s4 +0.679, s5 +1.526, s6 +1.428,
@@ -190,31 +190,31 @@ registers that drive a unit's port.
      - +0.251
      - 77,678 / 1,481,646
      - 52.5%
-   * - 013a
+   * - 014a
      - -0.273 / -3.17
      - 54
      - +0.349
      - 79,917 / 1,435,490
      - 51.2%
-   * - 013b
+   * - 014b
      - -0.049 / -0.25
      - 14
      - +1.705
      - 77,793 / 1,424,010
      - 50.9%
-   * - 013c
+   * - 014c
      - -0.282 / -7.71
      - 72
      - +1.493
      - 78,237 / 1,430,542
      - 51.1%
-   * - 013d
+   * - 014d
      - -0.236 / -2.97
      - 31
      - +0.324
      - 78,114 / 1,436,217
      - 51.2%
-   * - 013e
+   * - 014e
      - -0.043 / -0.08
      - 10
      - +0.709
@@ -229,21 +229,21 @@ placement covers every failing endpoint but stops at 1600 moves, and a
 balanced pipeline gives it more endpoints near the limit, so where its moves
 end up decides much of the spread.
 
-On 013e's placed database the fanout check (no register above 20 loads) and
+On 014e's placed database the fanout check (no register above 20 loads) and
 the floorplan check pass, the latter with 8 scan chains of 1,496 to 1,497
 flops and 5 lockup latches (11,974 flops, against about 12,970 in 012d).
 
-Clock tree and global route of 013e
+Clock tree and global route of 014e
 -----------------------------------
 
-013e's placement was taken on with ``make grt FLOW_CPUS=8-11`` through the
+014e's placement was taken on with ``make grt FLOW_CPUS=8-11`` through the
 clock tree and global routing, and ``make cts`` then wrote the clock-tree
 stage report. Global routing ended with no overflow::
 
     Metal2          417807        194972           46.67%             0 /  0 /  0
     Metal3          697423        311324           44.64%             0 /  0 /  0
 
-.. list-table:: Worst setup slack by stage of 013e, slow corner (ns)
+.. list-table:: Worst setup slack by stage of 014e, slow corner (ns)
    :header-rows: 1
 
    * - Stage of the flow

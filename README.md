@@ -21,10 +21,10 @@ to 900 pixels with ImageMagick.
 
 The design is **not signed off**. Figures below name the run that gave them;
 the run records in `runs/` give the commit of each. The present RTL (third
-pipeline cut, latency 19) has been placed (runs 013a to 013e, the last of
+pipeline cut, latency 19) has been placed (runs 014a to 014e, the last of
 commit 3418296, in a local build rather than through CI). The second cut
 (latency 24) went through CI in runs 012c and 012d, 012d of commit 4ef93c7,
-whose flow is the present one. Run 013e was also taken through the clock tree
+whose flow is the present one. Run 014e was also taken through the clock tree
 and global routing. The full pass ran on
 the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
 period, through the clock tree, a global route without overflow and a
@@ -39,15 +39,15 @@ full sign-off run exists yet.
 | Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 on the second cut, not run on the third | sign-off `mutants` | open |
 | Line / branch coverage | 90% | 100% / 99.6% on the second cut, not run on the third | sign-off `coverage` | open |
-| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.043 ns (TNS -0.08 ns, 10 endpoints) | 013e | met at placement |
-| Setup at slow corner, clk_servo, routed | WNS 0 | -0.737 ns at global route (TNS -69.3 ns, 381 endpoints) | 013e | open |
-| Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed, +0.35 ns at global route | 013e | met so far |
-| Hold at fast corner | met | -0.017 ns at global route after hold repair | 013e | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | spread 0.772 ns placed (3.51 ns in 012d), 1.035 ns after the clock tree, 0.714 ns at global route (s6 -0.737, s2 -0.023) | 013e | met at global route, detailed route open |
-| Register fanout after placement | at most 20 loads | at most 20 | 013e | met |
-| Utilization on the L core area | 54% +- 1 (final) | 51.1% placed, 55.7% at global route | 013e | open |
-| Global route overflow | none | 0 | 013e | met |
-| Scan chains | 8 within 10% | 8 of 1,496 to 1,497 flops, 5 lockup latches | 013e | met at placement |
+| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.043 ns (TNS -0.08 ns, 10 endpoints) | 014e | met at placement |
+| Setup at slow corner, clk_servo, routed | WNS 0 | -0.737 ns at global route (TNS -69.3 ns, 381 endpoints) | 014e | open |
+| Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed, +0.35 ns at global route | 014e | met so far |
+| Hold at fast corner | met | -0.017 ns at global route after hold repair | 014e | open |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | spread 0.772 ns placed (3.51 ns in 012d), 1.035 ns after the clock tree, 0.714 ns at global route (s6 -0.737, s2 -0.023) | 014e | met at global route, detailed route open |
+| Register fanout after placement | at most 20 loads | at most 20 | 014e | met |
+| Utilization on the L core area | 54% +- 1 (final) | 51.1% placed, 55.7% at global route | 014e | open |
+| Global route overflow | none | 0 | 014e | met |
+| Scan chains | 8 within 10% | 8 of 1,496 to 1,497 flops, 5 lockup latches | 014e | met at placement |
 | Static IR drop | 3% a rail | not yet measured | | open |
 | Detailed routing | no violation | 0 after seven iterations; antenna repair (75 and 21 diodes) not finished | 012a | open |
 | DRC, LVS, antennas | clean | not yet run | | open |
