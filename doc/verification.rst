@@ -301,8 +301,9 @@ Results
 ~~~~~~~
 
 All twelve runs pass on the RTL of the third pipeline cut, with Verilator 5.046
-through ``make bench``. The sign-off bench check was last run on the second cut
-(latency 24 in every run), and not again on this one.
+through ``make bench``. The sign-off bench check passes all twelve on the
+same RTL with latency 19 in every run (the CI part of sign-off on the merge
+commit 6abf667).
 
 ================ ======== ========================= ================================
 Run              Servo    Latency (min/max cycles)  Other figures
@@ -382,25 +383,31 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/tbs.toml --only mutants``,
 default seed) draws 30 mutants over all modules and 20 more in control logic.
-Three of the drawn mutants outlive every run. For each of them we found that no
+A mutant that the tool proves equivalent is not counted in its draw.
+Two of the drawn mutants outlive every run. For each of them we found that no
 input can change an output, but the tool could not prove it within its time
 limit, so they count as survivors.
 
-=================== ============ ============ ======================================
-Draw                Caught       Needed       Survivors
-=================== ============ ============ ======================================
-all modules         27 of 30     26           4, 9, 26
-control logic       20 of 20     14           none
-=================== ============ ============ ======================================
+=================== ============ ============ ============ ===========
+Draw                Caught       Needed       Equivalent   Survivors
+=================== ============ ============ ============ ===========
+all modules         28 of 30     26           3            4, 6
+control logic       20 of 20     14           0            none
+=================== ============ ============ ============ ===========
 
-The figures are those of the design with the second pipeline cut (latency 24),
-1,669 s for the check. On that cut the first run caught 25 of 30 and 17 of 20.
-The ``lpos`` run then gained a burst-count error inside the detector's
+The figures are those of the third pipeline cut, from the CI part of sign-off
+(``--only lock,design,bench,coverage,mutants``) on the merge commit 6abf667,
+305 s for the check. The equivalent mutants were 10 (``settled`` stuck at 1 in
+the fabric halt term of ``tbs_crossing_ctrl``), 14 (bit 56 of the arbiter's
+skid data stuck at 0) and 23 (``returned_empty`` of a history writer never
+reset).
+
+On the second cut (latency 24) the draw caught 27 of 30 and 20 of 20, with
+survivors 4, 9 and 26, in 1,669 s. Its first run there caught 25 of 30 and 17
+of 20. The ``lpos`` run then gained a burst-count error inside the detector's
 seven-edge window on every channel, which catches ``restart_pending`` stuck at
 0, and the ``arithmetic`` run gained frames whose gap equals the setting and
-quotients one unit either side of a rounding boundary. The draw has not been
-run on the third cut, whose register names differ, so mutant 9 below names a
-register that the third cut no longer has.
+quotients one unit either side of a rounding boundary.
 
 Survivors
 ~~~~~~~~~
@@ -416,17 +423,38 @@ the response register that it has just loaded blocks credit for a cycle, and
 it takes ``history_read_valid`` only in its data state, which it enters again
 three edges later at the earliest. Only the SRAM sees the extra read.
 
-Mutant 9, ``tbs_ratio_divider``, ``s13_coarse`` never reset. The register
-loads the byte shift of the frame's AC at every edge, whatever the state, so
-its reset value lives for one edge after the reset ends. A division reads it
-only after a frame completes, which takes at least 36 samples from the reset.
+Mutant 6, ``tbs_burst_framer``, bit 1 of ``idle_count`` inverted at the
+register output (mutant 26 of the second cut's draw). Every reader of the
+counter sees the stored value with bit 1 inverted, and the increment is applied
+to that view. After n increments the counter then reads n for odd n and n xor 2
+for even n. The timeout compares it with 65,535 after 65,535 increments, an odd
+number, so the timeout comes at exactly the same sample. Nothing else reads the
+counter.
 
-Mutant 26, ``tbs_burst_framer``, bit 1 of ``idle_count`` inverted at the
-register output. Every reader of the counter sees the stored value with bit 1
-inverted, and the increment is applied to that view. After n increments the
-counter then reads n for odd n and n xor 2 for even n. The timeout compares it
-with 65,535 after 65,535 increments, an odd number, so the timeout comes at
-exactly the same sample. Nothing else reads the counter.
+Mutant 9 of the second cut's draw, ``s13_coarse`` of ``tbs_ratio_divider``
+never reset, names a register that the third cut no longer has. The register
+loaded the byte shift of the frame's AC at every edge, whatever the state, so
+its reset value lived for one edge after the reset ended, and a division read
+it only after a frame completed, at least 36 samples from the reset.
+
+Coverage
+--------
+
+The sign-off coverage check counts the lines and branches of the RTL that the
+bench runs reach. The CI part of sign-off on the merge commit 6abf667 gave
+these figures on the third cut.
+
+=========== ================ ======= =========================================
+Measure     Covered          Needed  Not covered
+=========== ================ ======= =========================================
+lines       1,231 of 1,231   90%
+branches    506 of 509       90%     ``tbs_report_writer`` lines 41 and 44
+            (99.4%)                  (held speed and error values),
+                                     ``tbs_reset_sync`` line 31 (``test_mode``)
+=========== ================ ======= =========================================
+
+Six points in constant functions, or in code that constants switch off, are not
+counted. The second cut gave 100% of lines and 99.6% of branches.
 
 Running the bench
 -----------------

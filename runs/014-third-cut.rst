@@ -315,7 +315,8 @@ stage balance has not been measured where the target applies, and the
 detailed route will move every stage again. Hold at the fast corner is
 -0.29 ns before the tree in every run, as in 012d, and the clock-tree stage
 repairs it (+0.016 ns after the tree, -0.017 ns at global route). The sign-off
-bench, coverage and mutant checks were not run on it, and the outline was not
-sized again (the cut places about 3.5% smaller than 012d and comes to 55.7%
+bench, coverage and mutant checks were not run in this record. They passed
+later on the same RTL after main was merged (Verification, sections Mutants and
+Coverage). The outline was not sized again (the cut places about 3.5% smaller than 012d and comes to 55.7%
 of the L core at global route, against the 54% +- 1 asked of the final
 database).

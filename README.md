@@ -37,8 +37,8 @@ full sign-off run exists yet.
 | Samples per cycle, four channels | 4.0 | 4.0 | bench `workload` | met |
 | Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread | bench, all runs | met |
 | Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 20 on the second cut, not run on the third | sign-off `mutants` | open |
-| Line / branch coverage | 90% | 100% / 99.6% on the second cut, not run on the third | sign-off `coverage` | open |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 (survivors 4, 6) | sign-off `mutants`, CI part on 6abf667 | met |
+| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage`, CI part on 6abf667 | met |
 | Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.043 ns (TNS -0.08 ns, 10 endpoints) | 014e | met at placement |
 | Setup at slow corner, clk_servo, routed | WNS 0 | -0.737 ns at global route (TNS -69.3 ns, 381 endpoints) | 014e | open |
 | Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed, +0.35 ns at global route | 014e | met so far |
@@ -55,9 +55,9 @@ full sign-off run exists yet.
 Closed: the function (bit-exact bench, throughput, fixed latency), the
 floorplan and scan targets at placement, the crossing list
 (sign-off `crossings` passed on run 012d's placed database), the fanout target, a
-global route without overflow, and placed timing within 5% of the period on
-both clocks. Open: stage balance in the routed database, mutants and coverage
-on the third cut, the outline sized again for the present RTL,
+global route without overflow, placed timing within 5% of the period on
+both clocks, and mutants and coverage on the third cut. Open: stage balance
+in the routed database, the outline sized again for the present RTL,
 the routed database, GDS and the whole sign-off in both modes on the present
 RTL, the SRAM clock pins early on the tree, and the hand-off views. Open items
 stand in `signoff/pending` with their figures.
