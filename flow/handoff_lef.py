@@ -54,6 +54,29 @@ def main():
     except OSError as error:
         fail(str(error))
 
+    # Occupied layers over the L
+    # write_abstract_lef -bloat_occupied_layers covers each used layer with the
+    # die's bounding box, notch included, so each such rectangle is replaced by
+    # the two arms of the L. Any other shape in the notch stays an error.
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    box = (min(xs), min(ys), max(xs), max(ys))
+    arms = [(box[0], box[1], box[2], ny0), (box[0], ny0, nx0, box[3])]
+    clipped = []
+    in_obs = False
+    for line in lines:
+        if line.strip() == "OBS":
+            in_obs = True
+        elif line.strip() == "END":
+            in_obs = False
+        match = re.match(r"(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if in_obs and match and all(abs(float(value) - edge) < 1e-3 for value, edge in zip(match.groups()[1:], box)):
+            for arm in arms:
+                clipped.append(f"{match.group(1)}RECT  {arm[0]:.3f} {arm[1]:.3f} {arm[2]:.3f} {arm[3]:.3f} ;")
+        else:
+            clipped.append(line)
+    lines = clipped
+
     # Shapes in the notch
     intruders = 0
     for line in lines:
