@@ -11,9 +11,10 @@ Outline and pins
 
 * The macro is an L. Its bounding box is 1.5:1 and its north-east quarter is
   left free for the servo ADC macro. The notch holds no shape of the block.
-  The bounding box is 2,720 x 1,814 um in the current floorplan
-  (``flow/floorplan.toml``), sized from the area of run 011. It is sized again
-  once the present RTL has been through a full pass, and then frozen.
+  The bounding box is 2,799.84 x 1,867.32 um in the current floorplan
+  (``flow/floorplan.toml``), sized from the area of the second pipeline cut
+  after its clock tree (run 013b). The third cut's full pass measures it again
+  before it is frozen.
 * ``servo_sample0`` and ``servo_sample1`` with ``servo_valid[0]`` and
   ``servo_valid[1]`` sit on the notch's south inner edge, ``servo_sample2`` and
   ``servo_sample3`` with their valid bits on its west inner edge, both next to

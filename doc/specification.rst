@@ -210,17 +210,26 @@ within a point. The first cut assumed about 24 um2 a cell::
 
 The first full pass measures the real area with scan, clock trees and repair in,
 and the outline is then sized again. Run 011 measured 1.523 mm2 of cells after
-the clock tree; with 1% for the repair after global routing and the SRAMs that
-gives an L core of 3.633 mm2 and a die of 2,720 x 1,814 um. The second pipeline
-cut places 6% larger and the third about 3.5% smaller than the second (runs
-012d and 014), so the outline is sized again at the third cut's full pass.
+the clock tree, which gave a die of 2,720 x 1,814 um. The second pipeline cut
+placed 6% larger, and run 013b measured it at 1.652 mm2 after the clock tree::
+
+    cells + SRAMs = 1.652 mm2 + 0.425 mm2          = 2.077 mm2
+    L core area   = 2.077 mm2 / 0.54               = 3.85 mm2
+    bounding box  = 2,800 x 1,867 um (L core 3.851 mm2)
+
+Run 013c on that outline ended at 54.1% after global routing. The third cut
+places about 3.5% smaller than the second (runs 012d and 014), so its full pass
+measures the outline once more before it is frozen.
 Utilization is always measured on the L core area.
 
 * The SRAMs sit in three face-to-face pairs. The pin edges of the two macros of a
   pair face a shared channel of 120 um, which holds the pair's capture
-  registers, hold buffers and ties. Each pair stands 60 um from the die edge or
-  the notch at the far end of its channel, so that the channel opens at both
-  ends (run 011 overflowed over the SRAMs where a channel opened at one end). The lower macro is mirrored (MX) and the
+  registers, hold buffers and ties. Each pair stands at least 60 um from the die
+  edge or the notch at the far end of its channel, so that the channel opens at
+  both ends (run 011 overflowed over the SRAMs where a channel opened at one
+  end). The gap grows until the strip holds a TopMetal1 strap of each supply,
+  since the grid cannot reach the rails of a strip without one (run 013a). The
+  capture registers of every read port are placed at their pins. The lower macro is mirrored (MX) and the
   upper one upright (R0). No macro is rotated by 90 degrees, because their
   Metal4 supply pins must cross the Metal5 straps.
 * The channel 0 and 1 history pair is on the south edge under channels 0 and 1,

@@ -149,3 +149,142 @@ routing of 013c ended with no overflow::
 What is left at global route is the filter stage (s1, -0.713 ns, the sample
 broadcast from the input register after the tree's skew) and the quotient
 correction (s23, -0.354 ns).
+
+Detailed routing
+----------------
+
+Both branches routed to no violation on eight threads in about 35 minutes
+(013c: 0 after its sixth iteration). The antenna rounds after routing differ:
+013b needed five rounds (13, 8, 5, 4 and 2 violations, 98 diodes) and ended
+with 2 violations on 2 nets, while 013c ended clean after two rounds (7
+violations and 10 diodes, then 1 and 2).
+
+Routed-database ECO
+-------------------
+
+The ECO stage (``flow/eco.tcl``) reads the routed database, times it on
+extracted parasitics, repairs setup and hold, and routes the changed nets
+again. Its first two versions failed on 013c:
+
+* ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  '_139151_/Y' and net '_064313_' ...: found route to 1 pins, expected 2``.
+  Buffering moves build their trees from the global routes that the routed
+  database keeps, and those miss pins on some nets. Setup is now repaired by
+  sizing and pin swaps only, and nets that change are estimated from
+  placement.
+* ``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 806.4)
+  end=(0.96, 806.82), layer Metal3 on net fab_out_data[4]``, on wires at port
+  and SRAM pins. Extraction in the same session had rewritten the router's
+  patches. Extraction now runs in a session of its own
+  (``flow/eco_extract.tcl``) and the ECO reads its SPEF.
+
+On 013c the sizing repair took the extracted worst slack from -0.735 to
+-0.453 ns (47 to 19 endpoints under the 0.05 ns margin) with 55 resized cells
+and 23 pin swaps, and 6 hold buffers cleared the 21 hold endpoints (-0.055
+ns). What sizing cannot reach is the history read of channel 2::
+
+    final |  0 |  55 |  0 |  0 |  23 | +0.0% | -0.453 | -46.3 | -2.2 | 19 | u_channel2.u_history.read_capture[21]/D
+
+Five antenna rounds followed the ECO's route (28, 14, 9, 10 and 6
+violations, 117 diodes), and 9 nets were left.
+
+Final database and own checks
+-----------------------------
+
+``make final`` then filled the design, wrote the final database and streamed
+the GDS with the SRAM layout merged. The stage report on the final database
+(extracted with the flow's rules)::
+
+    FIGURE clk_servo_setup_wns_ns -0.483
+    FIGURE clk_servo_setup_tns_ns -2.99
+    FIGURE clk_servo_hold_wns_fast_ns 0.039
+    FIGURE clk_fabric_setup_wns_ns 0.474
+    FIGURE placed_cells 83527
+    FIGURE cell_area_um2 1659033
+    FIGURE utilization_l_core_pct 54.1
+
+``make final-checks`` on that database::
+
+    FAIL stage_balance: spread 4.043 ns against 0.8 ns (worst -0.431 ns)
+    PASS utilization: 54.1% of the L core area (1659033 um2 of cells without fill, decap or taps, 425099 um2 of SRAM)
+    PASS notch: no cell, pin, wire or grid shape in the notch
+    PASS scan: 8 chains of 1621 to 1622 flops, 4 lockup latches, 44 synchronizer stages kept out
+    PASS fanout: no register drives more than 20 loads
+    PASS scan_shift: every chain shifts its stream with a latency of its length
+
+The outline of the second cut is therefore right: a die bounding box of
+2799.84 x 1867.32 um (5,228,197 um2), an L die area of 3,921,372 um2 and an L
+core area of 3,850,589 um2. It is not frozen, because the third cut places
+3.5% smaller.
+
+``make handoff`` built every view from this database. Its first attempt
+failed the LEF's own check, because ``write_abstract_lef
+-bloat_occupied_layers`` covers each layer with the die's bounding box::
+
+    shape in the notch: RECT  0 0 2799.84 1867.32 ;
+    FAIL handoff_lef: 11 shapes reach into the notch
+
+``flow/handoff_lef.py`` now replaces each such rectangle by the two arms of
+the L (commit d549135), and the second attempt wrote the GDS, the LEF with
+the L as an OVERLAP polygon, Liberty at the slow and fast corners (one corner
+a session), the netlist, the chain file, the SPEF and both SDC files.
+
+Sign-off
+--------
+
+``signoff run signoff/tbs.toml`` in two parts from a checkout of commit
+921f509 with the pending list of that moment: every check but drc with
+``--record``, and drc on its own. The first part ended::
+
+    OPEN  antenna      0 of 1 items passed, 319 s
+    PASS  gatesim      24 of 24 items passed, 432 s
+    OPEN  electrical   9 of 19 items passed, 449 s
+    OPEN  slack        32 of 42 items passed, 482 s
+    PASS  power        4 of 4 items passed, 615 s
+    PASS  equiv        6 of 6 items passed, 665 s
+    PASS  routing      6 of 6 items passed, 836 s
+    PASS  ir           2 of 2 items passed, 836 s
+    PASS  rtl          6 of 6 items passed, 1329 s
+    PASS  lvs          10 of 10 items passed, 1348 s
+    SIGNOFF PARTIAL tbs (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, record; not run: drc
+
+Every other group passed as well (lock, design, bench, size, structure,
+coverage, crossings, placement, mutants with 27 of 30 and 20 of 20, grid,
+parasitics, corners, macros, exceptions, constrained, clocks, sdc, goals,
+faults). Static drop is 0.14% on VDD and 0.44% on VSS at 174 mW. The open
+items:
+
+* Setup, functional mode, slow corner: -0.761 ns over 127 endpoints (TNS
+  -21.2 ns), worst from ``u_channel3.s0_sample[5]`` (a clone) into the filter
+  tap ``g_tap[5].s1_partial[14]``, and -0.113 ns on clk_fabric from the
+  response lane's read pointer into the output register. The flow's nominal
+  extraction read -0.483 ns; sign-off's slow corner takes the capacitance 12%
+  higher.
+* Recovery, functional mode: -0.303 ns at 48 endpoints of the servo reset
+  from ``u_reset_servo.stage2``, which had +3.0 ns after run 013b's tree.
+* Shift mode: hold -0.933 ns (slow) at 69 endpoints, from fabric-tree flops
+  and the scan inputs into servo-tree flops. In shift mode both clocks are one
+  scan clock, and the servo tree is about 1.4 ns longer than the fabric tree;
+  the flow repairs hold only in its functional view. Output hold of
+  ``scan_out[4]`` -0.125 ns and removal at ``rst_servo_n`` -0.025 ns.
+* Electrical: 48 SRAM input pins over the macro's 0.595 ns slew (worst
+  ``A_DIN[34]`` of channel 2's history, 1.111 ns) behind hold delay cells, and
+  61 SRAM outputs over 64 fF (197 fF). No repair_design runs after the hold
+  repair.
+* Antennas: 9 nets left by the ECO's five rounds (worst ratio 354.6).
+
+The drc part (the kit's decks on the 121 MB GDS) was still running when this
+record was written; on run 013b two of its extra decks had run for over 70
+minutes when they were stopped. No DRC result exists for a full pass yet.
+
+What comes next
+---------------
+
+* The third cut's full pass on an outline measured for it.
+* A repair_design after the hold repair, so that hold delay cells do not
+  drive SRAM pins beyond their slew, and the SRAM clock pins taken early on
+  the tree for the read paths.
+* Shift-mode hold: scan ports constrained against the clock of the flop that
+  each reaches, and a hold repair in the shift view.
+* Antenna repair with margin at global routing, so that the ECO's rounds
+  start from fewer violations.

@@ -320,3 +320,29 @@ later on the same RTL after main was merged (Verification, sections Mutants and
 Coverage). The outline was not sized again (the cut places about 3.5% smaller than 012d and comes to 55.7%
 of the L core at global route, against the 54% +- 1 asked of the final
 database).
+
+014f: the merged third cut through CI
+-------------------------------------
+
+Commit 879c16e (the third cut merged with the flow of run 013c: the 2800 um
+outline, test_mode held in the flow view, SRAM captures at their pins), run
+from a clean clone with ``HOME= bash .ci/run`` on seven pinned cores. ``make
+test`` passed in about 25 minutes, with the sign-off CI part (lock, design,
+bench, coverage, mutants), the placed checks and the early sign-off. Its
+placement::
+
+    FIGURE clk_servo_setup_wns_ns -0.047
+    FIGURE clk_servo_setup_tns_ns -0.46
+    FIGURE clk_fabric_setup_wns_ns -0.015
+    FIGURE stage_s1_setup_wns_ns -0.040 (697 registers)
+    FIGURE stage_s2_setup_wns_ns 0.362 (680 registers)
+    FIGURE stage_s4_setup_wns_ns -0.024 (528 registers)
+    FIGURE stage_s18_setup_wns_ns -0.034 (76 registers)
+    FIGURE placed_cells 77509
+    FIGURE cell_area_um2 1428831
+    FIGURE utilization_l_core_pct 48.1
+
+Every stage lies within 0.402 ns of the worst at placement (s1 -0.040 to s2
++0.362). On the 2800 um outline the cut places at 48.1%; with the 12% that
+run 013c added from placement to the final database it would end near 52.6%,
+so its own full pass measures the outline again.

@@ -32,3 +32,6 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 014e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.772 ns),detailed placement,-0.043,-0.08,-0.291,,,1429803,77577
 014e,3418296 third cut: burst test at s7 from s6 compares (stage spread 1.035 ns),clock tree,-0.488,-46.11,0.016,,,1588003,82222
 014e,3418296 third cut: burst test at s7 from s6 compares (stage spread 0.714 ns),global route,-0.737,-69.34,-0.017,0,,1598581,82951
+013c,3beec42 test_mode held in the flow view and SRAM captures at their pins,final database after the routed-database ECO (flow's extraction),-0.483,-2.99,0.039,0,0,1659033,83527
+013c,921f509 sign-off configuration,sign-off (slow corner at maximum RC),-0.761,-21.22,,,,1659033,83527
+014f,879c16e third cut through CI from a clean clone (make test),detailed placement,-0.047,-0.46,-0.277,,,1428831,77509

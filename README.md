@@ -10,57 +10,62 @@ filter shapes and peak-history reads. Six 256x48 SRAMs hold the shape library
 and each channel's last 256 peaks. The macro is L-shaped: its north-east
 quarter is left to the servo ADC.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture is the placed design of run 012b (the present RTL but the shape
-address change, on the 2720 um outline, with scan chains, register clones and
-setup repair, before the clock tree), drawn by `make place-image` and reduced
-to 900 pixels with ImageMagick.
+The picture is the final database of run 013c (the second pipeline cut on the
+2800 um outline, after the routed-database ECO), drawn by
+`make place-image IMAGE_STAGE=6_final` and reduced to 900 pixels with
+ImageMagick.
 
 ## Status
 
 The design is **not signed off**. Figures below name the run that gave them;
-the run records in `runs/` give the commit of each. The present RTL (third
-pipeline cut, latency 19) has been placed (runs 014a to 014e, the last of
-commit 3418296, in a local build rather than through CI). The second cut
-(latency 24) went through CI in runs 012c and 012d, 012d of commit 4ef93c7,
-whose flow is the present one. Run 014e was also taken through the clock tree
-and global routing. The full pass ran on
-the RTL of run 011 (run 012a), whose stages are 1 to 1.5 ns too long for the
-period, through the clock tree, a global route without overflow and a
-detailed route that converged to no violation in 1 h 14 min; its antenna
-repair was still running when the session ended, so no final database, GDS or
-full sign-off run exists yet.
+the run records in `runs/` give the commit of each.
+
+The first full pass is run 013c: the second pipeline cut (latency 24) at
+commit 3beec42, with the sign-off configuration of commit 921f509, through
+placement, clock trees, global and detailed routing, the routed-database ECO,
+fill, the final database, the GDS, the hand-off views and the whole sign-off
+in both modes. The present RTL is the third pipeline cut (latency 19), merged
+after that pass. It went through CI from a clean clone (run 014f, commit
+879c16e) and is placed only; its full pass comes next, on an outline measured
+again for its smaller area. The outline of the second cut is a die bounding
+box of 2799.84 x 1867.32 um (5,228,197 um2) with an L die area of 3,921,372
+um2. It is not frozen yet.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Samples per cycle, four channels | 4.0 | 4.0 | bench `workload` | met |
-| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread | bench, all runs | met |
-| Bit-exact against the reference model | all outputs | 12 of 12 runs | bench | met |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 (survivors 4, 6) | sign-off `mutants`, CI part on 6abf667 | met |
-| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage`, CI part on 6abf667 | met |
-| Setup at slow corner, clk_servo, placed | WNS at least -0.36 ns at placement | -0.043 ns (TNS -0.08 ns, 10 endpoints) | 014e | met at placement |
-| Setup at slow corner, clk_servo, routed | WNS 0 | -0.737 ns at global route (TNS -69.3 ns, 381 endpoints) | 014e | open |
-| Setup at slow corner, clk_fabric | WNS 0 | +0.71 ns placed, +0.35 ns at global route | 014e | met so far |
-| Hold at fast corner | met | -0.017 ns at global route after hold repair | 014e | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | spread 0.772 ns placed (3.51 ns in 012d), 1.035 ns after the clock tree, 0.714 ns at global route (s6 -0.737, s2 -0.023) | 014e | met at global route, detailed route open |
-| Register fanout after placement | at most 20 loads | at most 20 | 014e | met |
-| Utilization on the L core area | 54% +- 1 (final) | 51.1% placed, 55.7% at global route | 014e | open |
-| Global route overflow | none | 0 | 014e | met |
-| Scan chains | 8 within 10% | 8 of 1,496 to 1,497 flops, 5 lockup latches | 014e | met at placement |
-| Static IR drop | 3% a rail | not yet measured | | open |
-| Detailed routing | no violation | 0 after seven iterations; antenna repair (75 and 21 diodes) not finished | 012a | open |
-| DRC, LVS, antennas | clean | not yet run | | open |
+| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread (24 on the second cut) | bench, all runs | met |
+| Bit-exact against the reference model | all outputs | 12 of 12 runs | bench; sign-off `bench`, `gatesim` (013c) | met |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 on the third cut (27 / 20 on the second) | sign-off `mutants` on 6abf667, passed again in CI run 014f; 013c | met |
+| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage` on 6abf667, passed again in CI run 014f | met |
+| Setup at slow corner, clk_servo, routed | WNS 0 | -0.761 ns, 127 endpoints (filter stage after the tree) | sign-off, 013c | open |
+| Recovery at slow corner, functional | met | -0.303 ns, 48 endpoints of the servo reset | sign-off, 013c | open |
+| Setup at slow corner, clk_fabric | WNS 0 | -0.113 ns (response lane into the output register; +0.47 ns on the flow's nominal extraction) | sign-off, 013c | open |
+| Hold, functional mode, all corners | met | met | sign-off, 013c | met |
+| Hold, shift mode | met | -0.933 ns (slow), 69 endpoints between the two trees and at scan ports; scan_out output hold -0.125 ns | sign-off, 013c | open |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | 4.043 ns on the second cut (013c); 0.402 ns placed on the third cut (014f) | `stage_balance.py` | open |
+| Register fanout after placement | at most 20 loads | 20 | 013c, 014f | met |
+| Utilization on the L core area | 54% +- 1 (final) | 54.1% on the final database of the second cut; the third cut places at 48.1% | `floorplan.py --final`, 013c; 014f | met on 013c |
+| Scan chains | 8 within 10%, shift through every chain | 8 of 1,621 to 1,622 flops, 4 lockup latches, shift simulation clean | 013c (`scan_shift.sh`) | met |
+| Static IR drop | 3% a rail | 0.14% VDD, 0.44% VSS at 174 mW | sign-off `ir`, 013c | met |
+| Slew and capacitance | Liberty and SDC limits | 48 SRAM input pins over slew, 61 SRAM outputs over 64 fF | sign-off `electrical`, 013c | open |
+| Routing and antennas | no violation | router clean; 9 antenna nets | sign-off `routing`, `antenna`, 013c | open (antennas) |
+| Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass (power 174 mW on the workload) | sign-off, 013c | met |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | sign-off `lvs`, 013c | met |
+| DRC | clean | no result: the kit's decks were still running when this was written | sign-off `drc`, 013c | open |
 
-Closed: the function (bit-exact bench, throughput, fixed latency), the
-floorplan and scan targets at placement, the crossing list
-(sign-off `crossings` passed on run 012d's placed database), the fanout target, a
-global route without overflow, placed timing within 5% of the period on
-both clocks, and mutants and coverage on the third cut. Open: stage balance
-in the routed database, the outline sized again for the present RTL,
-the routed database, GDS and the whole sign-off in both modes on the present
-RTL, the SRAM clock pins early on the tree, and the hand-off views. Open items
-stand in `signoff/pending` with their figures.
+Closed: the function (bit-exact bench, throughput, fixed latency of 19 cycles
+on the present RTL), mutants and coverage, the crossing list, the fanout
+target, global routes without overflow, a routed, streamed database of the
+second cut, the outline for the second cut (54.1% of the L core on the final
+database), LVS, IR drop and the hand-off views of run 013c. Open: setup on the
+routed database, the shift-mode hold of scan ports and of paths between the two
+clock trees, slew and capacitance at SRAM pins, antennas after the ECO, stage
+balance on a routed third cut, the third cut's full pass and the outline to
+freeze with it, and the SRAM clock pins early on the tree. Open items stand in
+`signoff/pending` with their figures.
 
 ## Layout of the repository
 
