@@ -346,3 +346,7 @@ Every stage lies within 0.402 ns of the worst at placement (s1 -0.040 to s2
 +0.362). On the 2800 um outline the cut places at 48.1%; with the 12% that
 run 013c added from placement to the final database it would end near 52.6%,
 so its own full pass measures the outline again.
+
+The same check from a clean clone of commit 12b5c29 (run 013c's records,
+pending list and hand-off LEF change on top of 879c16e) passed again in about
+27 minutes, with the same placement.

@@ -28,7 +28,7 @@ placement, clock trees, global and detailed routing, the routed-database ECO,
 fill, the final database, the GDS, the hand-off views and the whole sign-off
 in both modes. The present RTL is the third pipeline cut (latency 19), merged
 after that pass. It went through CI from a clean clone (run 014f, commit
-879c16e) and is placed only; its full pass comes next, on an outline measured
+879c16e, and again at 12b5c29) and is placed only; its full pass comes next, on an outline measured
 again for its smaller area. The outline of the second cut is a die bounding
 box of 2799.84 x 1867.32 um (5,228,197 um2) with an L die area of 3,921,372
 um2. It is not frozen yet.
