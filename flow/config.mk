@@ -87,6 +87,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # ROUTING AND FILL
 
 export PRE_GLOBAL_ROUTE_TCL = $(TBS_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TBS_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TBS_FLOW)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The first full passes allow congestion, so that detailed routing runs and

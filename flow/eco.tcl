@@ -10,7 +10,11 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # ROUTED SLACK
 
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+proc read_routed_spef {} {
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_max.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_min.spef
+}
+read_routed_spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "ECO before: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
@@ -47,13 +51,14 @@ foreach inst [$block getInsts] {
 # repair changes are estimated from placement, and the extracted values are
 # read over that estimate for the rest.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_routed_spef
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
   puts "ECO: hold repair stopped: $message"
 }
+repair_design
 detailed_placement
 check_placement -verbose
 
@@ -121,9 +126,21 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# SLACK AFTER THE REPAIR
+
+# The database is written, so the router's patches no longer matter and the
+# repaired database can be extracted in this session.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+write_spef $::env(RESULTS_DIR)/5_4_eco_after_max.spef
+adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
+write_spef $::env(RESULTS_DIR)/5_4_eco_after_min.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_after_max.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_after_min.spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "ECO after, on the SPEF extracted before the repair: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO after, extracted: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+report_tns -digits 3

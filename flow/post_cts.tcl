@@ -14,6 +14,12 @@ estimate_parasitics -placement
 # in the first 770 and to -1.20 ns in the next 440.
 repair_timing -setup -repair_tns 100 -max_iterations 800
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold delay cells are weak drivers. In run 013c they left 48 SRAM inputs over
+# their slew limit, so the electrical limits are repaired after them, and hold
+# once more for any buffer that this speeds up.
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -4,6 +4,8 @@
 # with their supply pins on no net until they are connected here.
 global_connect
 
+source $::env(TBS_FLOW)/reset_tree.tcl
+
 # TIMING REPAIR
 
 # The placed design is repaired for setup in the functional mode with the test

@@ -1,3 +1,22 @@
+# SRAM CHANNELS
+
+# Global placement and legalization treat the channels' partial blockages as
+# full ones. Run 013c's channels stayed empty, and its capture registers and
+# hold buffers were legalized outside the pairs, up to 290 um from their pins,
+# which left 61 read pins over their load limit. With global placement done,
+# the channels are opened to the cells that belong there.
+set block [ord::get_db_block]
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    lappend channels $blockage
+  }
+}
+foreach blockage $channels {
+  odb::dbBlockage_destroy $blockage
+}
+puts "TBS: [llength $channels] SRAM channel blockages removed"
+
 # SRAM CAPTURE REGISTERS
 
 source $::env(TBS_FLOW)/place_captures.tcl

@@ -21,10 +21,12 @@ FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/design.json $(addprefix $(FLOW_ROOT)/,$(FLOW_RT
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.py make_tracks.tcl \
 	fastroute.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) $(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/place_captures.tcl \
-	$(FLOW_ROOT)/flow/post_detail_place.tcl \
+	$(FLOW_ROOT)/flow/post_detail_place.tcl $(FLOW_ROOT)/flow/reset_tree.tcl \
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
-FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/pre_detail_route.tcl
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/shift_hold.tcl \
+	$(FLOW_ROOT)/constraints/tbs_shift.sdc
+FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/post_global_route.tcl \
+	$(FLOW_ROOT)/flow/pre_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl
 
@@ -88,8 +90,14 @@ place: $(FLOW_REPORTS)/3_place_tbs.rpt
 
 # CLOCK TREE
 
+# The tree is repaired for hold in the shift view too, in a session of its
+# own, since a session cannot drop the functional constraints once read.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(FLOW_ORFS) do-cts
+	rm -f $@
+	cp $(FLOW_ROOT)/constraints/tbs_shift.sdc $(FLOW_RESULTS)/4_shift.sdc
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $@
 
 .PHONY: cts
 cts: $(FLOW_REPORTS)/4_cts_tbs.rpt

@@ -14,6 +14,11 @@ gds = "build/flow/results/ihp-sg13g2/tbs/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The kit's extra DRC rules are left out, as at a release of over 10,000 cells.
+# Two of them ran for over an hour on run 013c's GDS without finishing.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tbs_func.sdc"]
