@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 source $::env(TBS_FLOW_SDC)
 estimate_parasitics -placement
 
+source $::env(TBS_FLOW)/gate_balance.tcl
+
 # TIMING REPAIR
 
 # Setup repair covers every failing endpoint but stops after 800 moves: on
