@@ -210,6 +210,7 @@ def write_make(path, outline, settings):
         f"export TBS_ARM_SPLIT_Y = {outline.core_notch_y:g}",
         f"export TBS_CORE_L_AREA = {outline.core_area():.1f}",
         f"export TBS_SRAM_HALO = {settings['halo']:g}",
+        f"export TBS_SRAM_ROW_HALO = {settings['row_halo']:g}",
         "",
     ]
     path.write_text("\n".join(lines))
