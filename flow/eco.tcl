@@ -58,7 +58,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations
 if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
   puts "ECO: hold repair stopped: $message"
 }
-repair_design
 detailed_placement
 check_placement -verbose
 
