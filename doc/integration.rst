@@ -11,10 +11,10 @@ Outline and pins
 
 * The macro is an L. Its bounding box is 1.5:1 and its north-east quarter is
   left free for the servo ADC macro. The notch holds no shape of the block.
-  The bounding box is 2,799.84 x 1,867.32 um in the current floorplan
-  (``flow/floorplan.toml``), sized from the area of the second pipeline cut
-  after its clock tree (run 013b). The third cut's full pass measures it again
-  before it is frozen.
+  The bounding box is 2,760 x 1,840.86 um (``flow/floorplan.toml``), with the
+  notch from (1,380, 922.32) to the north-east corner. It was sized for the
+  third pipeline cut, whose final database (run 015a) fills 54.3% of the L
+  core.
 * ``servo_sample0`` and ``servo_sample1`` with ``servo_valid[0]`` and
   ``servo_valid[1]`` sit on the notch's south inner edge, ``servo_sample2`` and
   ``servo_sample3`` with their valid bits on its west inner edge, both next to
@@ -61,7 +61,9 @@ period.
 Hand-off views
 --------------
 
-The GDS, the LEF with the L stated by an OVERLAP obstruction, the Liberty
-views at the slow and fast corners, the scan-inserted netlist with its chain
-definition, the SPEF and the SDC come from the first full pass. They are not
-built yet.
+``make handoff`` builds the GDS, the LEF with the L stated by an OVERLAP
+obstruction and no shape in the notch, the Liberty views at the slow and fast
+corners (each written in a session with only its corner loaded, and with ideal
+input drivers), the scan-inserted netlist with its chain definition, the SPEF
+and the SDC of both modes. They were last built from run 015a's final
+database, which is not signed off: its open items are in the README.

@@ -217,9 +217,17 @@ placed 6% larger, and run 013b measured it at 1.652 mm2 after the clock tree::
     L core area   = 2.077 mm2 / 0.54               = 3.85 mm2
     bounding box  = 2,800 x 1,867 um (L core 3.851 mm2)
 
-Run 013c on that outline ended at 54.1% after global routing. The third cut
-places about 3.5% smaller than the second (runs 012d and 014), so its full pass
-measures the outline once more before it is frozen.
+Run 013c on that outline ended at 54.1%. The third cut places about 3.5%
+smaller than the second (runs 012d and 014), so the outline was sized once
+more from 013c's growth of 12.1% between placement and the final database::
+
+    cells + SRAMs = 1.429 mm2 x 1.121 + 0.425 mm2  = 2.027 mm2
+    L core area   = 2.027 mm2 / 0.54               = 3.75 mm2
+    bounding box  = 2,760 x 1,840.86 um (L core 3.743 mm2)
+
+Run 015a's final database on that outline holds 1.606 mm2 of cells, 54.3% of
+the L core. This is the outline to freeze: a die area of 5,080,774 um2 in the
+bounding box and 3,813,188 um2 in the L.
 Utilization is always measured on the L core area.
 
 * The SRAMs sit in three face-to-face pairs. The pin edges of the two macros of a
@@ -229,7 +237,12 @@ Utilization is always measured on the L core area.
   both ends (run 011 overflowed over the SRAMs where a channel opened at one
   end). The gap grows until the strip holds a TopMetal1 strap of each supply,
   since the grid cannot reach the rails of a strip without one (run 013a). The
-  capture registers of every read port are placed at their pins. The lower macro is mirrored (MX) and the
+  capture registers of every read port are placed at their pins. The channel
+  carries a partial blockage during global placement only, because the
+  legalizer treats it as a full one and would push the capture registers out
+  of the pair (run 013c). Rows stop 3 um from every macro edge: the macro's
+  n-well runs along its pin edge, and a flipped row next to it would leave less
+  than the 1.8 um of p-well that NW.b1 asks for. The lower macro is mirrored (MX) and the
   upper one upright (R0). No macro is rotated by 90 degrees, because their
   Metal4 supply pins must cross the Metal5 straps.
 * The channel 0 and 1 history pair is on the south edge under channels 0 and 1,
@@ -275,6 +288,25 @@ other domain's reset, clears its pointers once it sees the other side halted,
 and runs again once it is out of reset and sees the other side cleared. No Gray
 pointer can therefore change while the other side may push or pop.
 
+Clock trees
+-----------
+
+Each clock has its own tree, built within the kit's fanout limit of 8. The
+tree builder hangs the SRAM clock pins and the twelve clock gates on a macro
+tree of their own and balances it to the registers with delay buffers at its
+root. The SRAM clock pins are therefore not yet early: on run 015a they came
+0.26 to 0.38 ns after the registers' mean arrival. The tree builder does not
+balance the registers behind a gate against the
+rest (channel 3's filter registers were 0.27 ns early on run 013c's tree, which
+the filter stage lost at sign-off). After the tree, each gate's clock input is
+therefore delayed by buffers until the mean arrival of its registers is within
+50 ps of the register tree's mean.
+
+In shift mode both clock pins carry the tester's clock, and paths from the
+shorter fabric tree into servo registers, the scan inputs among them, need hold
+delay that the functional view does not ask for. The flow repairs hold once
+more after the tree with the shift constraints loaded.
+
 Port budgets
 ------------
 
@@ -302,8 +334,8 @@ mix the two domains, and a lockup latch (``sg13g2_dllrq_1``) sits on each link
 where a chain passes from one clock tree to the other. No chain ends on a
 synchronizer's first stage. The scan ports are declared in the RTL, with
 ``scan_out`` tied low before insertion, so the RTL, netlist and LEF agree. With
-about 7,700 flops, a chain holds about 960 flops, and the 10% target allows
-chains from about 915 to 1,005.
+about 12,000 flops, a chain holds about 1,500, and the 10% target allows
+chains from about 1,425 to 1,575.
 
 Sizing
 ------

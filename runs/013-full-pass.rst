@@ -273,9 +273,50 @@ items:
   repair.
 * Antennas: 9 nets left by the ECO's five rounds (worst ratio 354.6).
 
-The drc part (the kit's decks on the 121 MB GDS) was still running when this
-record was written; on run 013b two of its extra decks had run for over 70
-minutes when they were stopped. No DRC result exists for a full pass yet.
+The drc part (the kit's decks on the 121 MB GDS) ran the extra rule decks
+first. Three of them passed (``LU.a`` and the others, 0 markers each, 20 to 50
+minutes apiece), two were still running after an hour, and the part was
+stopped without a result.
+
+DRC with the main deck
+----------------------
+
+Sign-off's ``decks.extra_rules = false`` leaves the extra decks out, as a
+release of over 10,000 cells does (commit fc5c283). On 013c's GDS the main
+deck then finished in 30 minutes::
+
+    OPEN  drc          3 of 5 items passed, 1790 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1862.88, 671.11) in tbs_top
+            fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1331.32, 1620.45) in tbs_top, (736.92, 1620.45) in tbs_top
+
+* ``NW.b1``: the SRAM's n-well runs along its whole pin edge and 0.225 um past
+  it, and a cell's n-well reaches 0.39 um past its row. Channel 2's SRAM is
+  mirrored, so its pin edge is on top, and the first row above it was a
+  flipped (MX) row, with its n-well at the bottom: 1.565 um of p-well against
+  1.8. Only the two ends of that row held cells, because the channel above the
+  SRAM was empty (below). Rows now stop 3 um from every SRAM edge
+  (``row_halo`` in ``flow/floorplan.toml``, commit e202ddd), which leaves at
+  least 2.39 um.
+* ``M2.b``: two Metal2 corners 0.205 um apart diagonally beside a ``nor2_1``
+  in the lower arm, which the detailed router did not count. It is a single
+  marker of the router's, and the next pass shows whether it recurs.
+
+Empty SRAM channels
+-------------------
+
+The 61 SRAM outputs over their load limit and the -0.59 ns of the history read
+captures had one cause. The floorplan puts a partial blockage (30%) over each
+pair's channel, so that global placement leaves room there for the capture
+registers, hold buffers and ties. Global placement and legalization treated it
+as a full blockage: the channels of 013c held no cell at all, and when the
+capture registers were moved to their pins after global placement, the
+legalizer took them out of the pair, up to 287 um away::
+
+    u_channel0.u_history.read_capture[24]   pin at (2462.7, 126.2)   placed at (2454.2, 378.0)
+
+The channel blockages are now removed right after global placement (commit
+fc5c283). In the next pass every read port's register sits within 33 um of its
+pin, with no buffer between them.
 
 What comes next
 ---------------

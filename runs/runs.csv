@@ -35,3 +35,13 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 013c,3beec42 test_mode held in the flow view and SRAM captures at their pins,final database after the routed-database ECO (flow's extraction),-0.483,-2.99,0.039,0,0,1659033,83527
 013c,921f509 sign-off configuration,sign-off (slow corner at maximum RC),-0.761,-21.22,,,,1659033,83527
 014f,879c16e third cut through CI from a clean clone (make test),detailed placement,-0.047,-0.46,-0.277,,,1428831,77509
+015a,e202ddd third cut at width 2760 with the fixes of 013c,detailed placement,-0.064,-0.40,-0.292,,,1433510,77449
+015a,e202ddd third cut at width 2760 with the fixes of 013c,clock tree,-0.428,-16.51,0.050,,,1597831,82471
+015a,e202ddd third cut at width 2760 with the fixes of 013c,global route,-0.402,-11.73,0.030,0,,1603369,82939
+015a,e202ddd third cut at width 2760 with the fixes of 013c,detailed route and four antenna rounds,,,,,0,,
+015a,4c5fd27 routed-database ECO on SPEF scaled to maximum RC,ECO before (slow corner at maximum RC),-0.972,-70.53,-0.092,,,,
+015a,4c5fd27 routed-database ECO on SPEF scaled to maximum RC,ECO after (repaired database extracted),-0.796,,0.043,,0,,
+015a,4c5fd27 final database,final database (flow's nominal extraction),-0.409,-3.75,0.044,0,0,1605710,83112
+015b,e202ddd with single-load rebuffer chains removed after the tree (26 cells),global route,-0.473,-10.13,0.050,0,,1602709,82931
+015c,e202ddd with timing-driven global placement (GPL_TIMING_DRIVEN=1),global route,-0.306,-3.72,0.050,0,,1589322,82269
+015a,e202ddd (ECO 4c5fd27) sign-off configuration,sign-off (slow corner at maximum RC),-0.826,-16.85,-0.138,,0,1605710,83112

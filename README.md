@@ -12,8 +12,8 @@ quarter is left to the servo ADC.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the final database of run 013c (the second pipeline cut on the
-2800 um outline, after the routed-database ECO), drawn by
+The picture is the final database of run 015a (the third pipeline cut on the
+2760 um outline, after the routed-database ECO), drawn by
 `make place-image IMAGE_STAGE=6_final` and reduced to 900 pixels with
 ImageMagick.
 
@@ -22,49 +22,52 @@ ImageMagick.
 The design is **not signed off**. Figures below name the run that gave them;
 the run records in `runs/` give the commit of each.
 
-The first full pass is run 013c: the second pipeline cut (latency 24) at
-commit 3beec42, with the sign-off configuration of commit 921f509, through
-placement, clock trees, global and detailed routing, the routed-database ECO,
-fill, the final database, the GDS, the hand-off views and the whole sign-off
-in both modes. The present RTL is the third pipeline cut (latency 19), merged
-after that pass. It went through CI from a clean clone (run 014f, commit
-879c16e, and again at 12b5c29) and is placed only; its full pass comes next, on an outline measured
-again for its smaller area. The outline of the second cut is a die bounding
-box of 2799.84 x 1867.32 um (5,228,197 um2) with an L die area of 3,921,372
-um2. It is not frozen yet.
+Run 015a is the full pass of the present RTL, the third pipeline cut
+(latency 19): placement, clock trees, global and detailed routing, the
+routed-database ECO, fill, the final database, the GDS, the hand-off views,
+the own checks and the whole sign-off in both modes at every corner, from
+commit e202ddd (4c5fd27 for the ECO). Its sign-off leaves setup, shift-mode
+hold, slew and load at some SRAM and capture pins, and the slew of two clock
+pins open. The outline measured by that pass, and proposed for freezing, is a
+die bounding box of 2760 x 1840.86 um (5,080,774 um2) with the notch from
+(1380, 922.32), an L die area of 3,813,188 um2 and an L core area of
+3,743,414 um2.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Samples per cycle, four channels | 4.0 | 4.0 | bench `workload` | met |
-| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread (24 on the second cut) | bench, all runs | met |
-| Bit-exact against the reference model | all outputs | 12 of 12 runs | bench; sign-off `bench`, `gatesim` (013c) | met |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 on the third cut (27 / 20 on the second) | sign-off `mutants` on 6abf667, passed again in CI run 014f; 013c | met |
-| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage` on 6abf667, passed again in CI run 014f | met |
-| Setup at slow corner, clk_servo, routed | WNS 0 | -0.761 ns, 127 endpoints (filter stage after the tree) | sign-off, 013c | open |
-| Recovery at slow corner, functional | met | -0.303 ns, 48 endpoints of the servo reset | sign-off, 013c | open |
-| Setup at slow corner, clk_fabric | WNS 0 | -0.113 ns (response lane into the output register; +0.47 ns on the flow's nominal extraction) | sign-off, 013c | open |
-| Hold, functional mode, all corners | met | met | sign-off, 013c | met |
-| Hold, shift mode | met | -0.933 ns (slow), 69 endpoints between the two trees and at scan ports; scan_out output hold -0.125 ns | sign-off, 013c | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | 4.043 ns on the second cut (013c); 0.402 ns placed on the third cut (014f) | `stage_balance.py` | open |
-| Register fanout after placement | at most 20 loads | 20 | 013c, 014f | met |
-| Utilization on the L core area | 54% +- 1 (final) | 54.1% on the final database of the second cut; the third cut places at 48.1% | `floorplan.py --final`, 013c; 014f | met on 013c |
-| Scan chains | 8 within 10%, shift through every chain | 8 of 1,621 to 1,622 flops, 4 lockup latches, shift simulation clean | 013c (`scan_shift.sh`) | met |
-| Static IR drop | 3% a rail | 0.14% VDD, 0.44% VSS at 174 mW | sign-off `ir`, 013c | met |
-| Slew and capacitance | Liberty and SDC limits | 48 SRAM input pins over slew, 61 SRAM outputs over 64 fF | sign-off `electrical`, 013c | open |
-| Routing and antennas | no violation | router clean; 9 antenna nets | sign-off `routing`, `antenna`, 013c | open (antennas) |
-| Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass (power 174 mW on the workload) | sign-off, 013c | met |
-| LVS | clean | clean (the SRAMs as the kit's black boxes) | sign-off `lvs`, 013c | met |
-| DRC | clean | no result: the kit's decks were still running when this was written | sign-off `drc`, 013c | open |
+| Samples per cycle, four channels | 4.0 | 4.0 | bench `workload`; sign-off, 015a | met |
+| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread | bench; sign-off `goals`, 015a | met |
+| Bit-exact against the reference model | all outputs | 12 of 12 runs, RTL and netlist | sign-off `bench`, `gatesim`, 015a | met |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 | sign-off `mutants`, 015a | met |
+| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage`, 015a | met |
+| Setup at slow corner, clk_servo, routed | WNS 0 | -0.826 ns, 71 endpoints (channel 2's ratio divider, weak cells on long nets) | sign-off, 015a | open |
+| Setup at slow corner, clk_fabric | WNS 0 | met | sign-off, 015a | met |
+| Recovery and removal, functional | met | met | sign-off, 015a | met |
+| Hold, functional mode, all corners | met | met (+0.045 ns at the fast corner) | sign-off, 015a | met |
+| Hold, shift mode | met | -0.138 ns (fast), 12 endpoints; scan_out output hold -0.112 ns | sign-off, 015a | open |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | 0.922 ns (s18 -0.409 ns, the rest within 0.31 ns) | `stage_balance.py`, 015a | open |
+| Register fanout after placement | at most 20 loads | 20 | `fanout.py`, 015a | met |
+| Utilization on the L core area | 54% +- 1 (final) | 54.3% | `floorplan.py --final`, 015a | met |
+| Scan chains | 8 within 10%, shift through every chain | 8 of 1,496 to 1,497 flops, 5 lockup latches, shift simulation clean | `floorplan.py`, `scan_shift.sh`, 015a | met |
+| Static IR drop | 3% a rail | 0.15% VDD, 0.19% VSS at 164.7 mW | sign-off `ir`, 015a | met |
+| Slew and capacitance | Liberty and SDC limits | 15 SRAM data inputs over slew, 30 capture register outputs over 300 fF | sign-off `electrical`, 015a | open |
+| Clock pin slew at typical | 150 ps | 179 ps at 2 pins | sign-off `clocks`, 015a | open |
+| Routing and antennas | no violation | clean | sign-off `routing`, `antenna`, 015a | met |
+| DRC (the kit's main deck) | no marker | none | sign-off `drc`, 015a | met |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | sign-off `lvs`, 015a | met |
+| Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass | sign-off, 015a | met |
 
-Closed: the function (bit-exact bench, throughput, fixed latency of 19 cycles
-on the present RTL), mutants and coverage, the crossing list, the fanout
-target, global routes without overflow, a routed, streamed database of the
-second cut, the outline for the second cut (54.1% of the L core on the final
-database), LVS, IR drop and the hand-off views of run 013c. Open: setup on the
-routed database, the shift-mode hold of scan ports and of paths between the two
-clock trees, slew and capacitance at SRAM pins, antennas after the ECO, stage
-balance on a routed third cut, the third cut's full pass and the outline to
-freeze with it, and the SRAM clock pins early on the tree. Open items stand in
+The drc group runs the kit's main deck only (`decks.extra_rules = false`, as
+at a release of over 10,000 cells). On run 013c three of the extra decks
+passed and two had not ended after an hour.
+
+Closed: the function, throughput and fixed latency, mutants and coverage, the
+crossings, fanout, utilization and scan targets, recovery and functional
+hold, antennas, routing, DRC, LVS, IR drop, the outline for freezing, and the
+hand-off views of run 015a. Open: setup on the routed database, shift-mode
+hold at the scan ports and between the two clock trees, stage balance (held
+back by the same nets as setup), slew at 15 SRAM inputs, load at 30 capture
+register outputs, and the slew at two clock pins. Open items stand in
 `signoff/pending` with their figures.
 
 ## Layout of the repository
