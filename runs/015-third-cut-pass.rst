@@ -168,10 +168,16 @@ output hold scan_out, shift        -0.125 ns        -0.112 ns         the same
 SRAM input slew                    48 pins          15 pins           the ECO's hold delay cells at A_DIN
 SRAM output load                   61 pins          met               captures at the pins
 capture register output load       met              30 pins, 380 fF   captures at the pins, loads far off
-clock pin slew, typical            met              2 pins, 179 ps    a leaf of channel 3's framer
+clock pin slew, typical            met              2 pins, 179 ps    a trunk net crossing channel 2's
+                                                                      SRAM (below)
 antennas                           9 nets           met               margin and rounds
 DRC (main deck)                    3 markers        0                 rows 3 um from the SRAMs
 ================================== ================ ================= ==========================================
+
+The two clock pins over 150 ps hang on a trunk net of the register tree
+(``clknet_8_117_0_clk_servo_regs``), whose buffer the tree builder put just
+below channel 2's SRAM at (954, 1455) while its five leaf buffers and one
+register lie above the SRAM, 190 to 250 um away.
 
 Own checks
 ----------
@@ -237,4 +243,5 @@ What comes next
 * Buffers behind the history capture registers, whose outputs now cross
   the channel to their loads.
 * The SRAM clock pins early on the tree, which the tree builder's macro tree
-  does not give (2.75 to 2.87 ns against a register mean of 2.49 ns).
+  does not give (2.75 to 2.87 ns against a register mean of 2.49 ns), and
+  trunk buffers kept on the side of an SRAM where their loads are.
