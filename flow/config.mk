@@ -67,9 +67,11 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 
 export PLACE_DENSITY = 0.55
-# Scan stitching after global placement changes the netlist, so timing-driven
-# placement would rebuffer a design that is about to change.
-export GPL_TIMING_DRIVEN = 0
+# Without timing-driven placement, run 015a put channel 3's filter adders in
+# the lower arm and their partial-sum registers 650 um away in the upper arm,
+# and its routed database read -0.972 ns at maximum RC. Run 015c, the same
+# design with timing-driven placement, read -0.175 ns at the same point.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TBS_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TBS_FLOW)/post_detail_place.tcl
