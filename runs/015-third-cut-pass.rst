@@ -4,7 +4,10 @@
 Run 015a takes the third pipeline cut (latency 19) through the whole flow on
 an outline measured for it, with the fixes that run 013c's sign-off and DRC
 called for. Runs 015b and 015c are variants started from its databases on the
-spare cores, judged at global routing.
+spare cores and judged at global routing. 015c, with timing-driven global
+placement, was far ahead there and was then taken through the whole flow and
+sign-off as well. It is the pass of record (commit 3dd5ce4 holds its
+settings).
 
 Outline
 -------
@@ -220,21 +223,93 @@ routing it read -0.306 ns with TNS -3.72 ns, clk_fabric +1.573 ns and
 global routing was 0.864 ns, because the stages other than the filter gained
 more than the filter did.
 
+015c: the pass of record
+------------------------
+
+015c was then taken through detailed routing, the ECO, the final database,
+the GDS, the hand-off views, the own checks and the sign-off, on cores 8 to 14
+with the same 8 threads. Compared at each stage with 015a:
+
+=============================== ================== ==================
+Stage                           015a               015c
+=============================== ================== ==================
+global route, clk_servo         -0.402 (-11.73)    -0.306 (-3.72)
+routed, maximum RC, before ECO  -0.972 (-70.53)    -0.175
+ECO after, extracted            -0.796             -0.019
+final, flow's extraction        -0.409 (-3.75)     +0.078 (0)
+sign-off setup, func, slow      -0.826, 71 ends    -0.037, 1 end
+cells, final                    1,605,710 um2      1,591,385 um2
+L core utilization              54.3%              53.9%
+stage spread, routed            0.922              0.838
+=============================== ================== ==================
+
+Times in ns, TNS in parentheses. The clock gate balance put 20 buffers ahead
+of the 12 gates, the reset trees held 1,865 cells (838 given buf_4), and the
+shift-view repair took shift hold from -0.736 to +0.051 ns on the placed
+parasitics. Detailed routing ended clean, and four antenna rounds added 56,
+2, 1 and 4 diodes (77 minutes in all). The ECO sized 9 cells up, swapped pins
+on 4 and inserted 5 hold buffers, and its antenna round added 5 diodes::
+
+    ECO before: setup -0.175 ns, hold -0.118 ns
+    ECO after, extracted: setup -0.019 ns, hold 0.031 ns
+
+Its sign-off, ``signoff run signoff/tbs.toml --record`` on the final
+database in one run of 25 minutes, ended::
+
+    OPEN  electrical   11 of 19 items passed, 349 s
+    OPEN  slack        35 of 42 items passed, 369 s
+    OPEN  clocks       14 of 16 items passed, 591 s
+    PASS  drc          3 of 3 items passed, 1268 s
+    PASS  lvs          10 of 10 items passed, 1278 s
+    SIGNOFF OPEN tbs (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+Every other group passed, among them antenna, routing, ir (0.14% on each
+rail), power (160.5 mW), mutants (28 of 30, 20 of 20), equiv, gatesim and
+crossings. The open items:
+
+* Setup, functional mode, slow corner: -0.037 ns at one endpoint, channel 3's
+  ``g_tap[0].two[0]`` into ``g_tap[0].s1_partial[15]``.
+* Shift mode: hold -0.161 ns at the fast corner over 5 endpoints, from
+  ``scan_in[2]``, ``scan_in[0]`` and one inbound FIFO word into servo-tree
+  registers, and output hold of ``scan_out[4]`` -0.128 ns. The shift view is
+  repaired on the placed database only.
+* Electrical: 5 SRAM data inputs over the macro's 0.595 ns slew (1.022 ns)
+  behind hold delay cells, and 14 history capture registers over their
+  300 fF output limit (355 fF), since they now sit at the SRAM pins, away from
+  their loads.
+* Clocks: one pin of channel 0's framer at 163 ps of slew at the typical
+  corner, on a trunk net whose buffer the tree builder put on the far side of
+  channel 1's SRAM.
+
+The own checks on the final database passed (floorplan, utilization 53.9%,
+scan, fanout 20, scan shift) except stage balance::
+
+    FIGURE stage_spread_ns 0.838
+    FAIL stage_balance: spread 0.838 ns against 0.8 ns (worst +0.173 ns); more than 0.8 ns above the worst: s7 +1.011
+
+The hand-off views were built from this final database as for 015a.
+
+The paths that held 015a back, the ratio divider's long nets and channel 1's
+LPOS valid into its lane, are not among 015c's misses. Its one setup miss is
+in channel 3's filter, from a coefficient register into the last tap's
+partial sum.
+
+
 Outline
 -------
 
-The final database comes to 54.3% of the L core, within the point that the
-target allows, so this is the outline to freeze: a die bounding box of
+015a's final database comes to 54.3% of the L core and 015c's to 53.9%,
+both within the point that the target allows, so this is the outline to
+freeze: a die bounding box of
 2760 x 1840.86 um (5,080,774 um2, sign-off's ``die_area_um2`` 5.0808e6), the
 notch from (1380, 922.32), an L die area of 3,813,188 um2 and an L core area
-of 3,743,414 um2. 015c's placement would come out about a point lower
-(53.8% at global routing against 54.2%).
+of 3,743,414 um2.
 
 What comes next
 ---------------
 
-* Timing-driven global placement (015c), which keeps each channel's filter
-  taps beside their partial-sum registers.
+* The last setup endpoint of 015c, and its stage spread (s7 is 0.84 ns
+  lighter than the filter stage).
 * An ECO that can buffer: the stored global routes stop the resizer's
   buffering (RSZ-0074), so its buffering has to work from placement trees,
   with the global route rebuilt for the changed nets.

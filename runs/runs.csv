@@ -45,3 +45,7 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015b,e202ddd with single-load rebuffer chains removed after the tree (26 cells),global route,-0.473,-10.13,0.050,0,,1602709,82931
 015c,e202ddd with timing-driven global placement (GPL_TIMING_DRIVEN=1),global route,-0.306,-3.72,0.050,0,,1589322,82269
 015a,e202ddd (ECO 4c5fd27) sign-off configuration,sign-off (slow corner at maximum RC),-0.826,-16.85,-0.138,,0,1605710,83112
+015c,e202ddd with timing-driven global placement (the settings of 3dd5ce4),ECO before (slow corner at maximum RC),-0.175,,-0.118,,,,
+015c,4c5fd27 ECO with timing-driven global placement,ECO after (repaired database extracted),-0.019,,0.031,,0,,
+015c,3dd5ce4 final database,final database (flow's nominal extraction),0.078,0.00,0.035,0,0,1591385,82437
+015c,3dd5ce4 sign-off configuration,sign-off (slow corner at maximum RC),-0.037,-0.04,-0.161,,0,1591385,82437
