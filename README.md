@@ -71,7 +71,10 @@ hold, clk_fabric, antennas, routing, DRC, LVS, IR drop, the outline for
 freezing, and the hand-off views of run 015c. Open: one setup endpoint,
 shift-mode hold at the scan inputs and outputs, stage balance, slew at 5 SRAM
 inputs, load at 14 capture register outputs, and the slew at one clock pin.
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. The SRAM clock pins
+are not yet taken early on the tree as the plan asks: the tree builder
+balances its macro tree to the registers, and they arrive 0.26 to 0.38 ns
+after the registers' mean (run 015a's tree).
 
 ## Layout of the repository
 
