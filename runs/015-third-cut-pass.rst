@@ -22,7 +22,7 @@ with the inner corner at (1380, 922.32).
 Changes from run 013c
 ---------------------
 
-Each change answers a line of 013c's sign-off or DRC (run record 013):
+Each change answers a line of run 013c's sign-off or DRC:
 
 ========================================= ================================== ===========================================
 013c                                      Cause                              Change (commit)
@@ -213,8 +213,8 @@ Variants
 every rebuffer cell with one load whose driver or load was another rebuffer
 cell (26 cells), with remove_buffers, and repaired setup again with the same
 settings. These lines were added to ``flow/post_cts.tcl`` in a checkout of
-their own and are not committed. At global routing it read -0.473 ns (TNS -10.13 ns) against 015a's -0.402 ns
-(-11.73 ns), so it went no further.
+their own and are not committed. At global routing it read -0.473 ns
+(TNS -10.13 ns) against 015a's -0.402 ns (-11.73 ns), so it went no further.
 
 015c started from 015a's floorplan with timing-driven global placement
 (``GPL_TIMING_DRIVEN = 1``, one line of ``flow/config.mk``). At global
