@@ -73,6 +73,11 @@ export PLACE_DENSITY = 0.55
 # design with timing-driven placement, read -0.175 ns at the same point.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Margins of every repair_design (placement, the tree, global routing) against
+# the Liberty limits: run 015c met 300 fF on the history capture registers
+# with the flow's estimates, and sign-off read 355 fF at maximum RC.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TBS_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TBS_FLOW)/post_detail_place.tcl
 
@@ -83,6 +88,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TBS_FLOW)/post_cts.tcl
+# How far ahead of the mean register arrival the SRAM clock pins are taken
+# (flow/sram_early.tcl). Run 015c's worst input setup slack at the SRAMs was
+# 3.41 ns, and the read path held the worst slack after the tree.
+export TBS_SRAM_CLOCK_EARLY = 0.8
+# Setup margin of the repair after the tree (flow/post_cts.tcl).
+export TBS_CTS_SETUP_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

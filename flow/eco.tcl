@@ -1,8 +1,34 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# Two rounds on the routed database, each in a session of its own, since a
+# session cannot drop constraints once read. The functional round repairs
+# setup and hold on the functional constraints and writes 5_4_eco.odb. The
+# shift round reads that database and the parasitics extracted from it, and
+# repairs hold on the shift constraints: run 015c, repaired in the shift view
+# only on the placed database, left five shift hold misses (-0.161 ns at the
+# fast corner) and two scan_out output hold misses at sign-off.
+set view $::env(TBS_ECO_VIEW)
+if {$view eq "func"} {
+  set input 5_3_fillcell.odb
+  set loaded_sdc 5_1_grt.sdc
+  set view_sdc $::env(TBS_FLOW_SDC)
+  set spef 5_4_eco
+  set output 5_4_eco.odb
+  set after 5_4_eco_after
+  set stem 5_4_eco
+} elseif {$view eq "shift"} {
+  set input 5_4_eco.odb
+  set loaded_sdc 4_shift.sdc
+  set view_sdc $::env(RESULTS_DIR)/4_shift.sdc
+  set spef 5_4_eco_after
+  set output 5_route.odb
+  set after 5_5_eco_shift_after
+  set stem 5_5_eco_shift
+} else {
+  error "TBS_ECO_VIEW is func or shift, not $view"
+}
 set ::clock_tree_built 1
-source $::env(TBS_FLOW_SDC)
-set_propagated_clock [all_clocks]
+load_design $input $loaded_sdc
 
 set block [ord::get_db_block]
 set setup_margin $::env(TBS_ECO_SETUP_MARGIN)
@@ -10,18 +36,31 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # ROUTED SLACK
 
-proc read_routed_spef {} {
-  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_max.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_min.spef
+# The SDC is read again once the extracted parasitics are in, as sign-off
+# reads it, so that the port budgets count from the extracted tree's mean.
+proc read_routed_spef {name} {
+  read_spef -corner slow $::env(RESULTS_DIR)/${name}_max.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/${name}_min.spef
 }
-read_routed_spef
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "ECO before: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+read_routed_spef $spef
+source $view_sdc
+set_propagated_clock [all_clocks]
+
+proc tbs_slack {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+lassign [tbs_slack] setup hold
+puts "ECO $view before: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 report_tns -digits 3
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-  puts "ECO: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+if {$view eq "shift"} {
+  report_check_types -min_delay -violators -format end
+}
+if {($view eq "shift" || $setup >= $setup_margin) && $hold >= $hold_margin} {
+  puts "ECO $view: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/$output
+  foreach corner {max min} {
+    file copy -force $::env(RESULTS_DIR)/${spef}_$corner.spef $::env(RESULTS_DIR)/${after}_$corner.spef
+  }
   exit
 }
 
@@ -51,10 +90,12 @@ foreach inst [$block getInsts] {
 # repair changes are estimated from placement, and the extracted values are
 # read over that estimate for the rest.
 estimate_parasitics -placement
-read_routed_spef
+read_routed_spef $spef
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+if {$view eq "func"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
   puts "ECO: hold repair stopped: $message"
 }
@@ -111,7 +152,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE OF THE CHANGED NETS
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
@@ -119,13 +160,13 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$output
 
 # SLACK AFTER THE REPAIR
 
@@ -134,12 +175,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $::env(RESULTS_DIR)/5_4_eco_after_max.spef
+write_spef $::env(RESULTS_DIR)/${after}_max.spef
 adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
-write_spef $::env(RESULTS_DIR)/5_4_eco_after_min.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_after_max.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_after_min.spef
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "ECO after, extracted: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+write_spef $::env(RESULTS_DIR)/${after}_min.spef
+read_routed_spef $after
+source $view_sdc
+set_propagated_clock [all_clocks]
+lassign [tbs_slack] setup hold
+puts "ECO $view after, extracted: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 report_tns -digits 3

@@ -6,7 +6,7 @@
 # ahead of the mean register, and the filter stage lost about that much at
 # sign-off. Each gate's clock input is therefore delayed by clock buffers
 # until the mean arrival of its registers is within 50 ps of the register
-# tree's mean. The SRAM clock pins stay early.
+# tree's mean. The SRAM clock pins are left to sram_early.tcl.
 proc tbs_clock_arrival {pin} {
   set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
   return [sta::time_sta_ui [$path arrival]]

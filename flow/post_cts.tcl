@@ -8,19 +8,25 @@ source $::env(TBS_FLOW_SDC)
 estimate_parasitics -placement
 
 source $::env(TBS_FLOW)/gate_balance.tcl
+source $::env(TBS_FLOW)/sram_early.tcl
 
 # TIMING REPAIR
 
 # Setup repair covers every failing endpoint but stops after 800 moves: on
 # the placed database of run 011 the worst slack went from -2.39 to -1.23 ns
-# in the first 770 and to -1.20 ns in the next 440.
-repair_timing -setup -repair_tns 100 -max_iterations 800
+# in the first 770 and to -1.20 ns in the next 440. It repairs to a margin
+# (TBS_CTS_SETUP_MARGIN): run 015c's filter stage ended at +0.173 ns on the
+# routed database, and the stage-balance target needs every stage within
+# 0.8 ns of the others (the lightest, s7, was at +1.011 ns).
+repair_timing -setup -setup_margin $::env(TBS_CTS_SETUP_MARGIN) -repair_tns 100 -max_iterations 800
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold delay cells are weak drivers. In run 013c they left 48 SRAM inputs over
 # their slew limit, so the electrical limits are repaired after them, and hold
-# once more for any buffer that this speeds up.
-repair_design
+# once more for any buffer that this speeds up. The margins are the flow's
+# (CAP_MARGIN, SLEW_MARGIN): run 015c's history capture registers met 300 fF
+# here and read 355 fF at sign-off's maximum RC.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect

@@ -23,7 +23,8 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/place_captures.tcl \
 	$(FLOW_ROOT)/flow/post_detail_place.tcl $(FLOW_ROOT)/flow/reset_tree.tcl \
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
-FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/gate_balance.tcl $(FLOW_ROOT)/flow/shift_hold.tcl \
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/gate_balance.tcl $(FLOW_ROOT)/flow/sram_early.tcl \
+	$(FLOW_ROOT)/flow/shift_hold.tcl \
 	$(FLOW_ROOT)/constraints/tbs_shift.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/post_global_route.tcl \
 	$(FLOW_ROOT)/flow/pre_detail_route.tcl
@@ -113,12 +114,16 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell
 
 # The last setup and hold misses are repaired on the routed database, with
-# extracted parasitics, by flow/eco.tcl. It writes 5_route.odb, the database
-# that the final stage reads, and copies it unchanged when nothing fails.
+# extracted parasitics, by flow/eco.tcl: in the functional view (5_4_eco.odb)
+# and then in the shift view, each in a session of its own. The second round
+# writes 5_route.odb, the database that the final stage reads. A round copies
+# its input unchanged when nothing fails.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	TBS_ECO_VIEW=func $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	TBS_ECO_VIEW=shift $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
 	test -f $@
 	$(FLOW_ORFS) do-5_route.sdc
 
