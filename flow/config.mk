@@ -111,9 +111,12 @@ export ADDITIONAL_GDS = $(TBS_SRAM_DIR)/gds/$(TBS_SRAM).gds
 
 # ECO
 
-# Setup margin of the repair on the routed database. The flow extracts with
-# its nominal rules, while sign-off reads the slow corner at maximum RC.
-export TBS_ECO_SETUP_MARGIN = 0.05
+# Setup margin of the repair on the routed database, whose parasitics are
+# scaled to sign-off's maximum RC. Run 015c's stages spread over 0.838 ns
+# (the filter stage s1 at +0.173 ns, s7 at +1.011 ns) against the
+# stage-balance target of 0.8 ns, so the margin lifts the filter stage well
+# past the sign-off limit.
+export TBS_ECO_SETUP_MARGIN = 0.2
 
 # FINAL
 
