@@ -55,7 +55,46 @@ report_tns -digits 3
 if {$view eq "shift"} {
   report_check_types -min_delay -violators -format end
 }
-if {($view eq "shift" || $setup >= $setup_margin) && $hold >= $hold_margin} {
+
+# LOAD ON SMALL DRIVERS
+
+# In the kit's slow Liberty, every cell of drive 1 and sg13g2_nor2_2 may drive
+# 300 fF, and every other cell 600 fF or more. Run 016a's sign-off found nine
+# drive-1 registers over 300 fF at maximum RC (up to 321 fF), history capture
+# and SRAM address registers by their SRAMs among them, although the tree's
+# and global routing's repairs kept a 20% margin on the estimates. A driver
+# with the 300 fF limit that carries more than 90% of it here takes the next
+# size of its kind. The list is drawn against a limit lowered for the whole
+# design, which is then raised above every cell's own again.
+proc tbs_overloaded {} {
+  set_max_capacitance 0.27 [current_design]
+  with_output_to_variable text {report_check_types -max_capacitance -violators -format end}
+  set_max_capacitance 100 [current_design]
+  set overloaded {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)/(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> inst pin cap]} {
+      set cell [get_cells $inst]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_(\d+)$} $master -> base drive]
+          || !($drive == 1 || $master eq "sg13g2_nor2_2")} {
+        continue
+      }
+      set larger ${base}_[expr {2 * $drive}]
+      if {[llength [get_lib_cells -quiet $larger]]} {
+        lappend overloaded [list $cell $larger $cap]
+      } else {
+        puts "ECO: $inst/$pin carries $cap pF, and $master has no larger size"
+      }
+    }
+  }
+  return $overloaded
+}
+set overloaded {}
+if {$view eq "func"} {
+  set overloaded [tbs_overloaded]
+  puts "ECO: [llength $overloaded] drivers over 90% of a 300 fF load limit"
+}
+if {($view eq "shift" || $setup >= $setup_margin) && $hold >= $hold_margin && [llength $overloaded] == 0} {
   puts "ECO $view: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/$output
   foreach corner {max min} {
@@ -92,6 +131,17 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 read_routed_spef $spef
 global_route -start_incremental
+foreach entry $overloaded {
+  lassign $entry cell master cap
+  puts "ECO: [get_full_name $cell] ($cap pF) resized to $master"
+  replace_cell $cell [lindex [get_lib_cells $master] 0]
+}
+# The resizer's parasitics must be made again once cells are replaced, or its
+# repair stops (EST-0104, run 016a2's first attempt).
+if {[llength $overloaded]} {
+  estimate_parasitics -placement
+  read_routed_spef $spef
+}
 if {$view eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
