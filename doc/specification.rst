@@ -294,19 +294,30 @@ Clock trees
 
 Each clock has its own tree, built within the kit's fanout limit of 8. The
 tree builder hangs the SRAM clock pins and the twelve clock gates on a macro
-tree of their own and balances it to the registers with delay buffers at its
-root. The SRAM clock pins are therefore not yet early: on run 015a they came
-0.26 to 0.38 ns after the registers' mean arrival. The tree builder does not
-balance the registers behind a gate against the
-rest (channel 3's filter registers were 0.27 ns early on run 013c's tree, which
-the filter stage lost at sign-off). After the tree, each gate's clock input is
-therefore delayed by buffers until the mean arrival of its registers is within
-50 ps of the register tree's mean.
+tree of their own and balances it to the registers with chains of delay
+buffers. After the tree, three steps correct it:
+
+- Clock buffers whose net crosses an SRAM are moved to the centroid of their
+  sinks, where that does not lie on an SRAM, so that the wire across the SRAM
+  is the buffer's input and not its output (run 015c left a framer register's
+  clock pin at 163 ps of slew on such a net).
+- The tree builder does not balance the registers behind a gate against the
+  rest (channel 3's filter registers were 0.27 ns early on run 013c's tree,
+  which the filter stage lost at sign-off). Each gate's clock input is delayed
+  by buffers until the mean arrival of its registers is within 50 ps of the
+  register tree's mean.
+- The SRAM clock pins are taken early (useful skew). Each pin moves up its
+  branch of the tree, to the net that brings it 0.8 ns before the registers'
+  mean arrival through one clock buffer placed at the pin; buffers left
+  without a load are removed. The read path (about 5.3 ns from clock to
+  output at the slow corner) gains that time, and the SRAM inputs need less
+  hold delay. Input setup at the SRAMs had 3.41 ns to spare on run 015c.
 
 In shift mode both clock pins carry the tester's clock, and paths from the
 shorter fabric tree into servo registers, the scan inputs among them, need hold
 delay that the functional view does not ask for. The flow repairs hold once
-more after the tree with the shift constraints loaded.
+more after the tree with the shift constraints loaded, and again on the routed
+database after the functional repair there.
 
 Port budgets
 ------------

@@ -115,8 +115,11 @@ export ADDITIONAL_GDS = $(TBS_SRAM_DIR)/gds/$(TBS_SRAM).gds
 # scaled to sign-off's maximum RC. Run 015c's stages spread over 0.838 ns
 # (the filter stage s1 at +0.173 ns, s7 at +1.011 ns) against the
 # stage-balance target of 0.8 ns, so the margin lifts the filter stage well
-# past the sign-off limit.
-export TBS_ECO_SETUP_MARGIN = 0.2
+# past the sign-off limit. The repair sizes cells and takes the changed nets'
+# parasitics from placement, which came out optimistic: on run 016b a margin
+# of 0.2 ns read +0.221 ns on that estimate and -0.037 ns once routed and
+# extracted, and 0.4 ns read +0.332 ns and +0.243 ns (run 016b2).
+export TBS_ECO_SETUP_MARGIN = 0.4
 
 # FINAL
 

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source $::env(TBS_FLOW_SDC)
 estimate_parasitics -placement
 
+source $::env(TBS_FLOW)/clock_sides.tcl
 source $::env(TBS_FLOW)/gate_balance.tcl
 source $::env(TBS_FLOW)/sram_early.tcl
 

@@ -23,7 +23,7 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/place_captures.tcl \
 	$(FLOW_ROOT)/flow/post_detail_place.tcl $(FLOW_ROOT)/flow/reset_tree.tcl \
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
-FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/gate_balance.tcl $(FLOW_ROOT)/flow/sram_early.tcl \
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/clock_sides.tcl $(FLOW_ROOT)/flow/gate_balance.tcl $(FLOW_ROOT)/flow/sram_early.tcl \
 	$(FLOW_ROOT)/flow/shift_hold.tcl \
 	$(FLOW_ROOT)/constraints/tbs_shift.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/post_global_route.tcl \
