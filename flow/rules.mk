@@ -37,9 +37,12 @@ FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl
 # stamp rule that ran would count as remade and rebuild every later stage.
 # config.mk is arranged by stage, and each stamp takes its own sections of it:
 # everything ahead of FLOORPLAN for synthesis, and so on.
+# Each make writes its own temporary file, so that two makes started at once
+# in one work area cannot remove each other's stamps (seen in run 016b2).
 define flow_stamp
-$(shell mkdir -p $(FLOW_STAMPS) && { cat $(2); sed -n '$(3)' $(FLOW_ROOT)/flow/config.mk; } | sha1sum > $(FLOW_STAMPS)/$(1).sha.new && \
-	{ cmp -s $(FLOW_STAMPS)/$(1).sha.new $(FLOW_STAMPS)/$(1).sha && rm $(FLOW_STAMPS)/$(1).sha.new || mv $(FLOW_STAMPS)/$(1).sha.new $(FLOW_STAMPS)/$(1).sha; })
+$(shell mkdir -p $(FLOW_STAMPS) && new=$(FLOW_STAMPS)/$(1).sha.$$$$ && \
+	{ cat $(2); sed -n '$(3)' $(FLOW_ROOT)/flow/config.mk; } | sha1sum > $$new && \
+	{ cmp -s $$new $(FLOW_STAMPS)/$(1).sha && rm $$new || mv $$new $(FLOW_STAMPS)/$(1).sha; })
 endef
 FLOW_SYNTH_SETTINGS := 1,/^\# FLOORPLAN/p
 FLOW_FLOORPLAN_SETTINGS := /^\# FLOORPLAN/,/^\# PLACEMENT/p
