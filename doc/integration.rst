@@ -13,7 +13,7 @@ Outline and pins
   left free for the servo ADC macro. The notch holds no shape of the block.
   The bounding box is 2,760 x 1,840.86 um (``flow/floorplan.toml``), with the
   notch from (1,380, 922.32) to the north-east corner. It was sized for the
-  third pipeline cut, whose final database (run 015c) fills 53.9% of the L
+  third pipeline cut, whose final database (run 016b2) fills 53.8% of the L
   core.
 * ``servo_sample0`` and ``servo_sample1`` with ``servo_valid[0]`` and
   ``servo_valid[1]`` sit on the notch's south inner edge, ``servo_sample2`` and
@@ -65,5 +65,5 @@ Hand-off views
 obstruction and no shape in the notch, the Liberty views at the slow and fast
 corners (each written in a session with only its corner loaded, and with ideal
 input drivers), the scan-inserted netlist with its chain definition, the SPEF
-and the SDC of both modes. They were last built from run 015c's final
-database, which is not signed off: its open items are in the README.
+and the SDC of both modes. They were last built from run 016b2's final
+database; its sign-off state is in the README.

@@ -225,9 +225,9 @@ more from 013c's growth of 12.1% between placement and the final database::
     L core area   = 2.027 mm2 / 0.54               = 3.75 mm2
     bounding box  = 2,760 x 1,840.86 um (L core 3.743 mm2)
 
-The final databases on that outline hold 1.606 mm2 of cells in run 015a and
-1.591 mm2 in run 015c (timing-driven placement), 54.3% and 53.9% of the L
-core. This is the outline to freeze: a die area of 5,080,774 um2 in the
+The final databases on that outline hold 1.606 mm2 of cells in run 015a,
+1.591 mm2 in run 015c (timing-driven placement) and 1.588 mm2 in run 016b2,
+54.3%, 53.9% and 53.8% of the L core. This is the outline to freeze: a die area of 5,080,774 um2 in the
 bounding box and 3,813,188 um2 in the L.
 Utilization is always measured on the L core area.
 

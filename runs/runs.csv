@@ -49,3 +49,19 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015c,4c5fd27 ECO with timing-driven global placement,ECO after (repaired database extracted),-0.019,,0.031,,0,,
 015c,3dd5ce4 final database,final database (flow's nominal extraction),0.078,0.00,0.035,0,0,1591385,82437
 015c,3dd5ce4 sign-off configuration,sign-off (slow corner at maximum RC),-0.037,-0.04,-0.161,,0,1591385,82437
+016a,4e9fc15 SRAM clock pins early; repair margins,detailed placement,0.044,0.00,-0.293,,,1433104,77371
+016a,4e9fc15 SRAM clock pins early; repair margins,clock tree,-0.073,-0.50,0.051,,,1582737,81638
+016a,4e9fc15 SRAM clock pins early; repair margins,global route,-0.244,-2.01,0.050,0,,1586691,82028
+016a,5d37241 ECO margin 0.2 ns,ECO after (repaired database extracted),0.069,,0.003,,0,,
+016a,5d37241 ECO margin 0.2 ns,final database (flow's nominal extraction),0.361,0.00,0.047,0,0,1588391,82158
+016a,5d37241 ECO margin 0.2 ns,sign-off (slow corner at maximum RC),0.046,,0.046,,0,1588391,82158
+016b,016a's placement with clock buffers moved beside their sinks,clock tree,-0.074,-0.51,0.050,,,1582589,81636
+016b,016a's placement with clock buffers moved beside their sinks,global route,-0.251,-2.11,0.049,0,,1586236,82008
+016b,016a's placement with clock buffers moved beside their sinks,ECO after (repaired database extracted),-0.037,,0.043,,0,,
+016b,016a's placement with clock buffers moved beside their sinks,final database (flow's nominal extraction),0.268,0.00,0.027,0,0,1587894,82124
+016b,016a's placement with clock buffers moved beside their sinks,sign-off (slow corner at maximum RC; slack clocks electrical only),-0.060,-0.15,0.030,,,1587894,82124
+016a2,e9238ab second ECO with the load step,ECO after (repaired database extracted),0.069,,0.035,,0,,
+016a2,e9238ab second ECO with the load step,final database (flow's nominal extraction),0.361,0.00,0.046,0,0,1588416,82156
+016b2,e9991b5 second ECO with the load step and margin 0.4 ns,ECO after (repaired database extracted),0.243,,0.043,,0,,
+016b2,e9991b5 second ECO with the load step and margin 0.4 ns,final database (flow's nominal extraction),0.399,0.00,0.028,0,0,1588015,82124
+016b2,e9991b5 second ECO with the load step and margin 0.4 ns,sign-off (slow corner at maximum RC),0.223,,0.030,,0,1588015,82124

@@ -12,69 +12,75 @@ quarter is left to the servo ADC.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the final database of run 015c (the third pipeline cut on the
-2760 um outline with timing-driven placement, after the routed-database ECO),
-drawn by `make place-image IMAGE_STAGE=6_final` and reduced to 900 pixels
-with ImageMagick.
+The picture is the final database of run 016b2 (the third pipeline cut on the
+2760 um outline, after the routed-database ECO), drawn by
+`make place-image IMAGE_STAGE=6_final` and reduced to 900 pixels with
+ImageMagick.
 
 ## Status
 
-The design is **not signed off**. Figures below name the run that gave them;
-the run records in `runs/` give the commit of each.
+The sign-off of run 016b2 ends **SIGNOFF PASS** (30 groups passed, none
+open, `signoff/pending` empty), and every own check passes. Figures below
+name the run that gave them; the run records in `runs/` give the commit of
+each.
 
-Run 015c is the full pass of record of the present RTL, the third pipeline cut
-(latency 19): placement, clock trees, global and detailed routing, the
-routed-database ECO, fill, the final database, the GDS, the hand-off views,
-the own checks and the whole sign-off in both modes at every corner. Its flow
-is that of commit 3dd5ce4. Its sign-off ends SIGNOFF OPEN, with 27 groups
-passed and every miss on the pending list: one setup endpoint at
--0.037 ns, shift-mode hold at the scan ports, slew and load at a few SRAM and
-capture pins, and one clock pin's slew. Of the own checks, stage balance is
-open. Run 015a, the
-same flow without timing-driven placement, missed setup by 0.826 ns. The
-outline measured by these passes, and proposed for freezing, is a die
-bounding box of 2760 x 1840.86 um (5,080,774 um2) with the notch from
-(1380, 922.32), an L die area of 3,813,188 um2 and an L core area of
-3,743,414 um2.
+Run 016b2 is the full pass of record of the present RTL, the third pipeline
+cut (latency 19): placement, clock trees with the SRAM clock pins taken early,
+global and detailed routing, the routed-database ECO in the functional and
+shift views, fill, the final database, the GDS, the hand-off views, the own
+checks and the whole sign-off in both modes at every corner. Its flow is that
+of commit e9991b5 (the commits after it change records, docs and the stamp
+handling of flow/rules.mk). The outline measured by these passes, and
+proposed for freezing, is a die bounding box of 2760 x 1840.86 um
+(5,080,774 um2) with the notch from (1380, 922.32), an L die area of
+3,813,188 um2 and an L core area of 3,743,414 um2.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Samples per cycle, four channels | 4.0 | 4.0 | bench `workload`; sign-off, 015c | met |
-| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread | bench; sign-off `goals`, 015c | met |
-| Bit-exact against the reference model | all outputs | 12 of 12 runs, RTL and netlist | sign-off `bench`, `gatesim`, 015c | met |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 | sign-off `mutants`, 015c | met |
-| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage`, 015c | met |
-| Setup at slow corner, clk_servo, routed | WNS 0 | -0.037 ns at 1 endpoint (channel 3's filter) | sign-off, 015c | open |
-| Setup at slow corner, clk_fabric | WNS 0 | met | sign-off, 015c | met |
-| Recovery and removal, functional | met | met | sign-off, 015c | met |
-| Hold, functional mode, all corners | met | met | sign-off, 015c | met |
-| Hold, shift mode | met | -0.161 ns (fast), 5 endpoints at scan inputs; scan_out output hold -0.128 ns | sign-off, 015c | open |
-| Stage balance (routed) | all stages within 0.8 ns of the worst | 0.838 ns (s1 +0.173, s7 +1.011 ns) | `stage_balance.py`, 015c | open |
-| Register fanout after placement | at most 20 loads | 20 | `fanout.py`, 015c | met |
-| Utilization on the L core area | 54% +- 1 (final) | 53.9% | `floorplan.py --final`, 015c | met |
-| Scan chains | 8 within 10%, shift through every chain | 8 of 1,496 to 1,497 flops, 5 lockup latches, shift simulation clean | `floorplan.py`, `scan_shift.sh`, 015c | met |
-| Static IR drop | 3% a rail | 0.14% VDD, 0.14% VSS at 160.5 mW | sign-off `ir`, 015c | met |
-| Slew and capacitance | Liberty and SDC limits | 5 SRAM data inputs over slew, 14 capture register outputs over 300 fF | sign-off `electrical`, 015c | open |
-| Clock pin slew at typical | 150 ps | 163 ps at 1 pin | sign-off `clocks`, 015c | open |
-| Routing and antennas | no violation | clean | sign-off `routing`, `antenna`, 015c | met |
-| DRC (the kit's main deck) | no marker | none (590 rules) | sign-off `drc`, 015c | met |
-| LVS | clean | clean (the SRAMs as the kit's black boxes) | sign-off `lvs`, 015c | met |
-| Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass | sign-off, 015c | met |
+| Samples per cycle, four channels | 4.0 | 4.0 | bench `workload`; sign-off, 016b2 | met |
+| Latency, completing sample to lane register | at most 24 cycles | 19 in every run, no spread | bench; sign-off `goals`, 016b2 | met |
+| Bit-exact against the reference model | all outputs | 12 of 12 runs, RTL and netlist | sign-off `bench`, `gatesim`, 016b2 | met |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 | sign-off `mutants`, 016b2 | met |
+| Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage`, 016b2 | met |
+| Setup at slow corner, both clocks, routed | WNS 0 | +0.223 ns (clk_servo, maximum RC); shift mode +16.38 ns | sign-off, 016b2 | met |
+| Recovery and removal, functional | met | met | sign-off, 016b2 | met |
+| Hold, functional and shift modes, all corners | met | +0.030 ns (fast corner, both modes); scan_out output hold met | sign-off, 016b2 | met |
+| SRAM clock pins early on the tree | early (plan) | 0.81 to 1.01 ns before the register mean | stage report, 016b2 | met |
+| Stage balance (routed) | all stages within 0.8 ns of the worst | 0.586 ns (s1 +0.399, s7 +0.985 ns) | `stage_balance.py`, 016b2 | met |
+| Register fanout after placement | at most 20 loads | 20 | `fanout.py`, 016b2 | met |
+| Utilization on the L core area | 54% +- 1 (final) | 53.8% | `floorplan.py --final`, 016b2 | met |
+| Scan chains | 8 within 10%, shift through every chain | 8 of 1,496 to 1,497 flops, 5 lockup latches, shift simulation clean | `floorplan.py`, `scan_shift.sh`, 016b2 | met |
+| Static IR drop | 3% a rail | 0.11% VDD, 0.13% VSS at 161.0 mW | sign-off `ir`, 016b2 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | within the limits at every corner | sign-off `electrical`, 016b2 | met |
+| Clock pin slew at typical | 150 ps | 140.9 ps at most | sign-off `clocks`, 016b2 | met |
+| Routing and antennas | no violation | clean | sign-off `routing`, `antenna`, 016b2 | met |
+| DRC (the kit's main deck) | no marker | none (590 rules) | sign-off `drc`, 016b2 | met |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | sign-off `lvs`, 016b2 | met |
+| Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass | sign-off, 016b2 | met |
 
 The drc group runs the kit's main deck only (`decks.extra_rules = false`, as
 at a release of over 10,000 cells). On run 013c three of the extra decks
 passed and two had not ended after an hour.
 
-Closed: the function, throughput and fixed latency, mutants and coverage, the
-crossings, fanout, utilization and scan targets, recovery and functional
-hold, clk_fabric, antennas, routing, DRC, LVS, IR drop, the outline for
-freezing, and the hand-off views of run 015c. Open: one setup endpoint,
-shift-mode hold at the scan inputs and outputs, stage balance, slew at 5 SRAM
-inputs, load at 14 capture register outputs, and the slew at one clock pin.
-Open items stand in `signoff/pending` with their figures. The SRAM clock pins
-are not yet taken early on the tree as the plan asks: the tree builder
-balances its macro tree to the registers, and they arrive 0.26 to 0.38 ns
-after the registers' mean (run 015a's tree).
+Closed: every target above, the outline for freezing, and the hand-off views
+of run 016b2. Open: nothing on the pending list. Known weaknesses, from the
+runs and not from a failing check:
+
+- The routed-database ECO sizes cells and swaps pins but does not buffer:
+  buffering and repair_design build their trees from the stored global
+  routes and stopped with RSZ-0074 on runs 013c and 015a. Its estimate of the
+  changed nets is optimistic (run 016b: +0.221 ns estimated, -0.037 ns
+  extracted); run 016b2 met sign-off with the margin raised to 0.4 ns.
+- The clock buffer move leaves in place the buffers whose sinks' centroid
+  lies on an SRAM (14 on run 016b's tree); the clock pins behind them met
+  the slew limit on 016b2.
+- Hold at the fast corner ends at +0.030 ns, inside the flow's hold margin of
+  0.05 ns.
+
+The sign-off's size check counts 63,971 logic cells against the bound that
+follows from `cells = 63000` in the sign-off limits, which is twice the
+specification's estimate of about 31,500 placed standard cells. The
+specification calls its figure an estimate, so no item stands open for it.
 
 ## Layout of the repository
 
