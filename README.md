@@ -42,7 +42,7 @@ proposed for freezing, is a die bounding box of 2760 x 1840.86 um
 | Bit-exact against the reference model | all outputs | 12 of 12 runs, RTL and netlist | sign-off `bench`, `gatesim`, 016b2 | met |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 | sign-off `mutants`, 016b2 | met |
 | Line / branch coverage | 90% | 100% / 99.4% | sign-off `coverage`, 016b2 | met |
-| Setup at slow corner, both clocks, routed | WNS 0 | +0.223 ns (clk_servo, maximum RC); shift mode +16.38 ns | sign-off, 016b2 | met |
+| Setup at slow corner, both clocks, routed | WNS 0 | +0.223 ns worst over both clocks (maximum RC); shift mode +16.38 ns | sign-off, 016b2 | met |
 | Recovery and removal, functional | met | met | sign-off, 016b2 | met |
 | Hold, functional and shift modes, all corners | met | +0.030 ns (fast corner, both modes); scan_out output hold met | sign-off, 016b2 | met |
 | SRAM clock pins early on the tree | early (plan) | 0.81 to 1.01 ns before the register mean | stage report, 016b2 | met |
