@@ -73,9 +73,9 @@ reason = "FIFO words, read only from a slot that the synchronized write pointer 
 
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["u_channel3.u_lane.read_binary[1]$_SDFF_PP0__clone3", "u_inbound.storage[2][43]$_DFFE_PP_", "u_channel0.u_lane.read_binary[1]$_SDFF_PP0__clone4", "u_channel1.u_lane.read_binary[1]$_SDFF_PP0__clone4"]
 to = ["scan_out"]
-reason = "scan_out is read by the tester in shift mode only, where both clock ports carry the one scan clock"
+reason = "the fabric-clock registers that end chains 0, 1, 4 and 6 (build/dft/scan_chains.txt) drive scan_out, which is read by the tester in shift mode only, where both clock ports carry the one scan clock"
 
 [[allow]]
 what = "unread_input"
