@@ -354,4 +354,14 @@ Sizing
 
 ``TAPS`` is set from the first synthesis at the value, within 8 to 16, that
 brings the placed design nearest 31,500 standard cells. The run records give the
-cell counts at each value tried.
+cell counts at each value tried. Every value lies well above that estimate,
+because the kit has no full-adder cell and each tap costs about 2,000 cells
+over the four channels. At 8 taps the upper shape SRAM is never read and
+synthesis removes it, so ``TAPS = 9`` is the smallest setting at which both
+shape SRAMs serve the filter.
+
+The planned size is therefore the synthesized netlist at ``TAPS = 9``, about
+64,000 cells without the buffers and tie cells that synthesis adds (63,971 in
+the netlist of the third pipeline cut). The size bound of sign-off
+(``cells = 128000``) is twice the planned size. Scan, the clock trees and
+timing repair bring the placed design to about 82,000 cells.
