@@ -20,6 +20,21 @@ def read_die(def_path):
     return points
 
 
+def used_layers(def_path):
+    with open(def_path) as handle:
+        text = handle.read()
+    try:
+        wiring = text[text.index("\nSPECIALNETS"):text.index("\nEND NETS")]
+        pins = text[text.index("\nPINS"):text.index("\nEND PINS")]
+    except ValueError:
+        fail(f"no PINS, SPECIALNETS or NETS section in {def_path}")
+    layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\w+)", wiring))
+    layers |= set(re.findall(r"\+ LAYER (\w+)", pins))
+    if not layers:
+        fail(f"no routed layer found in {def_path}")
+    return layers
+
+
 def notch_of(points):
     """The notch is the part of the bounding box outside the polygon: for an
     L with its notch in the north-east, the box above and right of the inner
@@ -76,6 +91,34 @@ def main():
         else:
             clipped.append(line)
     lines = clipped
+
+    # Layers the block leaves free
+    # The polygon die puts obstructions over the notch on every layer of the
+    # kit, TopMetal2 and the masterslice layers too, and the bloat turns each
+    # into a cover of the whole block. A layer with no wire, strap or pin of
+    # the block loses its cover, so that TopMetal2 stays free for the chip.
+    used = used_layers(args.def_path)
+    kept = []
+    dropped = []
+    layer = None
+    in_obs = False
+    for line in lines:
+        stripped = line.strip()
+        if stripped == "OBS":
+            in_obs = True
+        elif stripped == "END":
+            in_obs = False
+            layer = None
+        match = re.match(r"LAYER (\S+) ;", stripped)
+        if in_obs and match:
+            layer = match.group(1)
+            (dropped if layer not in used else []).append(layer)
+        if in_obs and layer is not None and layer not in used:
+            continue
+        kept.append(line)
+    lines = kept
+    print(f"FIGURE lef_obstruction_layers {' '.join(sorted(used))}")
+    print(f"FIGURE lef_layers_left_free {' '.join(dropped) or 'none'}")
 
     # Shapes in the notch
     intruders = 0
