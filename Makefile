@@ -17,7 +17,8 @@ help:
 	@echo "make bench       run every bench case"
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
 	@echo "make route       clock trees, global and detailed routing"
-	@echo "make handoff     GDS, LEF, Liberty (slow, fast), netlist, chains, SPEF, SDC"
+	@echo "make handoff     GDS, LEF, Liberty (func and shift, slow and fast), netlist, chains,"
+	@echo "                 SPEF, SDC"
 	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
 
 # OWN CHECKS
@@ -64,8 +65,11 @@ final-checks: final
 
 # HAND-OFF VIEWS
 
-# Each timing view is written in a session with only its corner loaded.
+# Each timing view is written in a session with only its corner loaded, in the
+# functional mode and in the shift mode.
 HANDOFF := $(abspath build/handoff)
+handoff_view = TBS_HANDOFF=$(HANDOFF) TBS_HANDOFF_MODE=$(1) $(FLOW_ORFS) run \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_handoff_$(1)_$(2) CORNERS=$(2)
 
 handoff: final
 	mkdir -p $(HANDOFF)
@@ -73,10 +77,10 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tbs_top.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tbs_top.spef
 	cp $(SCAN_CHAINS) $(HANDOFF)/tbs_top_scan_chains.txt
-	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
-		RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow
-	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
-		RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast
+	$(call handoff_view,func,slow)
+	$(call handoff_view,func,fast)
+	$(call handoff_view,shift,slow)
+	$(call handoff_view,shift,fast)
 	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl \
 		RUN_LOG_NAME_STEM=7_handoff_layout
 	python3 flow/handoff_lef.py --def $(FLOW_RESULTS)/6_final.def \
