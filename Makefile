@@ -18,7 +18,7 @@ help:
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
 	@echo "make route       clock trees, global and detailed routing"
 	@echo "make handoff     GDS, LEF, Liberty (func and shift, slow and fast), netlist, chains,"
-	@echo "                 SPEF, SDC"
+	@echo "                 SPEF, SDC and the figures of the integration notes"
 	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
 
 # OWN CHECKS
@@ -86,6 +86,8 @@ handoff: final
 	python3 flow/handoff_lef.py --def $(FLOW_RESULTS)/6_final.def \
 		--lef $(HANDOFF)/tbs_top_abstract.lef --out $(HANDOFF)/tbs_top.lef
 	rm $(HANDOFF)/tbs_top_abstract.lef
+	python3 flow/handoff_report.py --handoff $(HANDOFF) --reports $(FLOW_REPORTS) \
+		--out $(HANDOFF)/tbs_top_report.txt
 
 # CI
 test: model-test formal four-state interp signoff-ci checks early
