@@ -8,7 +8,8 @@ include model/rules.mk
 include tb/rules.mk
 include flow/rules.mk
 
-.PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks
+.PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks \
+	readin
 
 help:
 	@echo "make test        what CI runs: model tests, formal, four-state and interpolation"
@@ -19,6 +20,8 @@ help:
 	@echo "make route       clock trees, global and detailed routing"
 	@echo "make handoff     GDS, LEF, Liberty (func and shift, slow and fast), netlist, chains,"
 	@echo "                 SPEF, SDC and the figures of the integration notes"
+	@echo "make readin      the chip's first read-in of the hand-off views: floorplan with the ADC"
+	@echo "                 keep-out, pins, TopMetal2 grid, global route, and STA of each model"
 	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
 
 # OWN CHECKS
@@ -88,6 +91,13 @@ handoff: final
 	rm $(HANDOFF)/tbs_top_abstract.lef
 	python3 flow/handoff_report.py --handoff $(HANDOFF) --reports $(FLOW_REPORTS) \
 		--out $(HANDOFF)/tbs_top_report.txt
+
+# READ-IN TRIAL
+
+# What the chip's owner does first with the views, from the kit's files and
+# the hand-off LEF and Liberty only. It does not bring the views up to date.
+readin:
+	taskset -c $(FLOW_CPUS) flow/readin/run.sh $(HANDOFF) $(abspath build/readin)
 
 # CI
 test: model-test formal four-state interp signoff-ci checks early
