@@ -9,7 +9,7 @@ include tb/rules.mk
 include flow/rules.mk
 
 .PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks \
-	readin
+	readin readin-bad
 
 help:
 	@echo "make test        what CI runs: model tests, formal, four-state and interpolation"
@@ -22,6 +22,8 @@ help:
 	@echo "                 SPEF, SDC and the figures of the integration notes"
 	@echo "make readin      the chip's first read-in of the hand-off views: floorplan with the ADC"
 	@echo "                 keep-out, pins, TopMetal2 grid, global route, and STA of each model"
+	@echo "make readin-bad  the read-in on a LEF with a pin off its edge and one with a shape in"
+	@echo "                 the notch, which must both fail"
 	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
 
 # OWN CHECKS
@@ -98,6 +100,9 @@ handoff: final
 # the hand-off LEF and Liberty only. It does not bring the views up to date.
 readin:
 	taskset -c $(FLOW_CPUS) flow/readin/run.sh $(HANDOFF) $(abspath build/readin)
+
+readin-bad:
+	taskset -c $(FLOW_CPUS) flow/readin/bad_views.sh $(HANDOFF)
 
 # CI
 test: model-test formal four-state interp signoff-ci checks early
