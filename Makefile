@@ -24,7 +24,8 @@ help:
 	@echo "                 keep-out, pins, TopMetal2 grid, global route, and STA of each model"
 	@echo "make readin-bad  the read-in on a LEF with a pin off its edge and one with a shape in"
 	@echo "                 the notch, which must both fail"
-	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
+	@echo "make signoff     everything to GDS, the whole sign-off run, the own checks, the"
+	@echo "                 hand-off views and the read-in"
 
 # OWN CHECKS
 
@@ -49,8 +50,9 @@ signoff-ci:
 early: place-check
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# The command runs in full, and the own checks run on the final database
-# whatever its verdict, so that every miss is seen in one pass.
+# The command runs in full, and the own checks, the hand-off views and the
+# read-in run on the final database whatever its verdict, so that every miss
+# is seen in one pass.
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_REPORT := $(FLOW_REPORTS)/6_final_tbs.rpt
 
@@ -58,6 +60,8 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) readin || status=1; \
 	exit $$status
 
 final-checks: final
