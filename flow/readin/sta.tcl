@@ -77,10 +77,13 @@ foreach {group direction ports} $checked_groups {
         lappend missing $name
         continue
       }
-      set slack [get_property [lindex $paths 0] slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-        set worst_port $name
+      # one path a group, and a scan port has a group for each clock
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_port $name
+        }
       }
     }
     set kind [expr {$check eq "max" ? "setup" : "hold"}]
