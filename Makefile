@@ -79,6 +79,13 @@ final-checks: final
 HANDOFF := $(abspath build/handoff)
 handoff_view = TBS_HANDOFF=$(HANDOFF) TBS_HANDOFF_MODE=$(1) $(FLOW_ORFS) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_handoff_$(1)_$(2) CORNERS=$(2)
+HANDOFF_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/tbs/base
+handoff_sdc = TBS_HANDOFF=$(HANDOFF) TBS_SDC_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	TBS_SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|FAIL|PASS|Warning|Error)' $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS handoff_sdc' $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log \
+		&& ! grep -qE '^(Warning|Error)' $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log
 
 handoff: final
 	mkdir -p $(HANDOFF)
@@ -95,6 +102,8 @@ handoff: final
 	python3 flow/handoff_lef.py --def $(FLOW_RESULTS)/6_final.def \
 		--lef $(HANDOFF)/tbs_top_abstract.lef --out $(HANDOFF)/tbs_top.lef
 	rm $(HANDOFF)/tbs_top_abstract.lef
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
 	python3 flow/handoff_report.py --handoff $(HANDOFF) --reports $(FLOW_REPORTS) \
 		--out $(HANDOFF)/tbs_top_report.txt
 
