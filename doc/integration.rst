@@ -42,8 +42,9 @@ File                           Content
 Both SDC files stand alone. They are written by ``write_sdc`` after the
 block's own constraints are read, so the mean-arrival references appear as
 plain ``-reference_pin`` options on netlist pins, and no file outside the
-hand-off is sourced. The report generator fails if either SDC holds a
-``source`` line.
+hand-off is sourced. ``make handoff`` fails if either SDC holds a ``source``
+line, or if reading it against the delivered netlist and the kit's Liberty
+alone gives a warning.
 
 Outline and pins
 ----------------
@@ -319,9 +320,9 @@ func  fast   servo inputs   +2.672       +0.218
 func  fast   fabric inputs  +4.398       +0.187
 func  fast   fabric outputs +4.825       +0.214
 shift slow   scan inputs    +27.506      +0.510
-shift slow   scan outputs   +27.140      +1.735
+shift slow   scan outputs   +27.140      +0.625
 shift fast   scan inputs    +28.852      +0.184
-shift fast   scan outputs   +28.591      +0.716
+shift fast   scan outputs   +28.591      +0.208
 ===== ====== ============== ============ ===========
 
 ``make readin-bad`` runs the same trial on two broken copies of the LEF, one
@@ -353,7 +354,8 @@ LEF and Liberty agree                    read-in                          192 pi
 Supply straps joined from TopMetal2      read-in                          73 of 73 straps
 Global route to every pin from its side  read-in                          overflow 0
 Port budgets, both modes, both corners   read-in                          worst +0.184 ns
-SDC files stand alone, chain file reads  ``flow/handoff_report.py``       pass
+SDC files stand alone                    ``flow/handoff_sdc.tcl``         pass
+Chain file reads, lengths agree          ``flow/handoff_report.py``       8 chains
 ======================================== ================================ ===========================
 
 Not checked:
