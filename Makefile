@@ -8,7 +8,8 @@ include model/rules.mk
 include tb/rules.mk
 include flow/rules.mk
 
-.PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks
+.PHONY: help test formal four-state interp checks early signoff-ci signoff handoff final-checks \
+	readin readin-bad
 
 help:
 	@echo "make test        what CI runs: model tests, formal, four-state and interpolation"
@@ -17,8 +18,14 @@ help:
 	@echo "make bench       run every bench case"
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
 	@echo "make route       clock trees, global and detailed routing"
-	@echo "make handoff     GDS, LEF, Liberty (slow, fast), netlist, chains, SPEF, SDC"
-	@echo "make signoff     everything to GDS, the whole sign-off run and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty (func and shift, slow and fast), netlist, chains,"
+	@echo "                 SPEF, SDC and the figures of the integration notes"
+	@echo "make readin      the chip's first read-in of the hand-off views: floorplan with the ADC"
+	@echo "                 keep-out, pins, TopMetal2 grid, global route, and STA of each model"
+	@echo "make readin-bad  the read-in on a LEF with a pin off its edge and one with a shape in"
+	@echo "                 the notch, which must both fail"
+	@echo "make signoff     everything to GDS, the whole sign-off run, the own checks, the"
+	@echo "                 hand-off views and the read-in"
 
 # OWN CHECKS
 
@@ -43,8 +50,9 @@ signoff-ci:
 early: place-check
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# The command runs in full, and the own checks run on the final database
-# whatever its verdict, so that every miss is seen in one pass.
+# The command runs in full, and the own checks, the hand-off views and the
+# read-in run on the final database whatever its verdict, so that every miss
+# is seen in one pass.
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_REPORT := $(FLOW_REPORTS)/6_final_tbs.rpt
 
@@ -52,6 +60,8 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) readin || status=1; \
 	exit $$status
 
 final-checks: final
@@ -64,8 +74,18 @@ final-checks: final
 
 # HAND-OFF VIEWS
 
-# Each timing view is written in a session with only its corner loaded.
+# Each timing view is written in a session with only its corner loaded, in the
+# functional mode and in the shift mode.
 HANDOFF := $(abspath build/handoff)
+handoff_view = TBS_HANDOFF=$(HANDOFF) TBS_HANDOFF_MODE=$(1) $(FLOW_ORFS) run \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_handoff_$(1)_$(2) CORNERS=$(2)
+HANDOFF_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/tbs/base
+handoff_sdc = TBS_HANDOFF=$(HANDOFF) TBS_SDC_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	TBS_SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|FAIL|PASS|Warning|Error)' $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS handoff_sdc' $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log \
+		&& ! grep -qE '^(Warning|Error)' $(HANDOFF_LOGS)/7_handoff_sdc_$(1).log
 
 handoff: final
 	mkdir -p $(HANDOFF)
@@ -73,15 +93,29 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tbs_top.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tbs_top.spef
 	cp $(SCAN_CHAINS) $(HANDOFF)/tbs_top_scan_chains.txt
-	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
-		RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow
-	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
-		RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast
+	$(call handoff_view,func,slow)
+	$(call handoff_view,func,fast)
+	$(call handoff_view,shift,slow)
+	$(call handoff_view,shift,fast)
 	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl \
 		RUN_LOG_NAME_STEM=7_handoff_layout
 	python3 flow/handoff_lef.py --def $(FLOW_RESULTS)/6_final.def \
 		--lef $(HANDOFF)/tbs_top_abstract.lef --out $(HANDOFF)/tbs_top.lef
 	rm $(HANDOFF)/tbs_top_abstract.lef
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
+	python3 flow/handoff_report.py --handoff $(HANDOFF) --reports $(FLOW_REPORTS) \
+		--out $(HANDOFF)/tbs_top_report.txt
+
+# READ-IN TRIAL
+
+# What the chip's owner does first with the views, from the kit's files and
+# the hand-off LEF and Liberty only. It does not bring the views up to date.
+readin:
+	taskset -c $(FLOW_CPUS) flow/readin/run.sh $(HANDOFF) $(abspath build/readin)
+
+readin-bad:
+	taskset -c $(FLOW_CPUS) flow/readin/bad_views.sh $(HANDOFF)
 
 # CI
 test: model-test formal four-state interp signoff-ci checks early
