@@ -235,9 +235,11 @@ Notes on reading the models:
   as the block's sign-off assumed.
 * ``test_mode`` and ``scan_enable`` are held by case analysis in both modes and
   have no arcs. Their switching is not timed.
-* The SPEF is the flow's nominal extraction. The sign-off's slow corner used
-  maximum RC, which read the block's worst internal setup path 0.18 ns worse
-  (+0.223 against +0.399 ns).
+* The delivered SPEF is the flow's nominal extraction. The slow models are
+  written on the routed database's extraction scaled to maximum RC and the
+  fast models on the one scaled to minimum RC, as sign-off times them. On the
+  nominal SPEF the block's worst internal setup path read 0.18 ns better than
+  sign-off's +0.223 ns (run 016b2).
 
 Routing layers
 --------------

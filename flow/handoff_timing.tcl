@@ -1,7 +1,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The slow view is written at maximum and the fast view at minimum wire RC,
+# as sign-off times them: the routed database's last extraction, scaled by
+# the ECO. On the nominal SPEF the slow view read the worst internal path
+# 0.18 ns better than sign-off (run 016b2).
+set rc_side [dict get {slow max fast min} $::env(CORNERS)]
+read_spef $::env(RESULTS_DIR)/5_5_eco_shift_after_$rc_side.spef
 
 # TIMING VIEW
 
