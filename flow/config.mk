@@ -75,9 +75,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Margins of every repair_design (placement, the tree, global routing) against
 # the Liberty limits: run 015c met 300 fF on the history capture registers
-# with the flow's estimates, and sign-off read 355 fF at maximum RC.
+# with the flow's estimates, and sign-off read 355 fF at maximum RC. The slew
+# margin takes the 2.51 ns limit to 1.0 ns. At 20% run 016b's routed database
+# had 1,697 pins over 1.0 ns at maximum RC, and its worst path at sign-off ran
+# through a nor2_1 at 1.76 ns slew on a 0.14 pF net, 0.67 ns slower than its
+# placement estimate.
 export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 60
 export POST_GLOBAL_PLACE_TCL = $(TBS_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TBS_FLOW)/post_detail_place.tcl
 
@@ -120,6 +124,11 @@ export ADDITIONAL_GDS = $(TBS_SRAM_DIR)/gds/$(TBS_SRAM).gds
 # of 0.2 ns read +0.221 ns on that estimate and -0.037 ns once routed and
 # extracted, and 0.4 ns read +0.332 ns and +0.243 ns (run 016b2).
 export TBS_ECO_SETUP_MARGIN = 0.4
+# Hold margin of both ECO rounds. The new hold buffers' wires are estimated
+# from placement until they are routed: run 016b2's rounds met 0.05 ns on that
+# estimate and read +0.043 ns (functional) and +0.033 ns (shift) once
+# extracted, and sign-off read +0.030 ns at the fast corner.
+export TBS_ECO_HOLD_MARGIN = 0.1
 
 # FINAL
 

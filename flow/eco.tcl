@@ -32,7 +32,7 @@ load_design $input $loaded_sdc
 
 set block [ord::get_db_block]
 set setup_margin $::env(TBS_ECO_SETUP_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(TBS_ECO_HOLD_MARGIN)
 
 # ROUTED SLACK
 
@@ -151,6 +151,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
 }
 detailed_placement
 check_placement -verbose
+lassign [tbs_slack] setup hold
+puts "ECO $view after, estimated: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 
 # WIRES OF THE CHANGED NETS
 

@@ -5,6 +5,14 @@
 # it. SKIP_CTS_REPAIR_TIMING keeps the stage's own repair from running first.
 set ::clock_tree_built 1
 source $::env(TBS_FLOW_SDC)
+# The flow's view leaves scan_enable free for the hold of the shift paths, and
+# its setup to 7,129 scan-enable pins on the 7.14 ns period took run 016b's
+# bounded repair from -3.30 ns at the start, leaving 110 endpoints short of
+# the margin when the moves ran out. Sign-off holds scan_enable constant in
+# both modes (functional 0, shift 1), and the tester changes it only between
+# shift and capture.
+set_false_path -setup -from [get_ports scan_enable]
+source $::env(TBS_FLOW)/corner_rc.tcl
 estimate_parasitics -placement
 
 source $::env(TBS_FLOW)/clock_sides.tcl
@@ -13,13 +21,14 @@ source $::env(TBS_FLOW)/sram_early.tcl
 
 # TIMING REPAIR
 
-# Setup repair covers every failing endpoint but stops after 800 moves: on
+# Setup repair covers every failing endpoint but stops after 1,500 moves: on
 # the placed database of run 011 the worst slack went from -2.39 to -1.23 ns
-# in the first 770 and to -1.20 ns in the next 440. It repairs to a margin
+# in the first 770 and to -1.20 ns in the next 440, and run 016b's 800 moves
+# ended with 110 endpoints short of the margin. It repairs to a margin
 # (TBS_CTS_SETUP_MARGIN): run 015c's filter stage ended at +0.173 ns on the
 # routed database, and the stage-balance target needs every stage within
 # 0.8 ns of the others (the lightest, s7, was at +1.011 ns).
-repair_timing -setup -setup_margin $::env(TBS_CTS_SETUP_MARGIN) -repair_tns 100 -max_iterations 800
+repair_timing -setup -setup_margin $::env(TBS_CTS_SETUP_MARGIN) -repair_tns 100 -max_iterations 1500
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold delay cells are weak drivers. In run 013c they left 48 SRAM inputs over

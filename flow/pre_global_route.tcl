@@ -10,7 +10,14 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # REPAIR EFFORT
 
-# The repair after global routing works on the worst path of each pass only,
-# since a full repair of every failing endpoint runs for hours while the RTL
-# still misses the period.
-set ::env(TNS_END_PERCENT) 0
+# The repair after global routing covers every failing endpoint. With the
+# worst endpoint only, run 016b started detailed routing at -0.251 ns on
+# these parasitics with 25 endpoints failing, and its routed ECO had 169
+# endpoints to repair. The wires are timed at the sign-off corners' RC.
+set ::env(TNS_END_PERCENT) 100
+source $::env(TBS_FLOW)/corner_rc.tcl
+
+# Buffering is left out of this repair. With it, the repair strung 37
+# single-fanout rebuffer cells into channel 2's interpolation divider, and
+# the path through them read -0.582 ns at the end of the stage.
+set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizedown,sizeup,swap,clone,split"

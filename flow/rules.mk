@@ -23,7 +23,7 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/place_captures.tcl \
 	$(FLOW_ROOT)/flow/post_detail_place.tcl $(FLOW_ROOT)/flow/reset_tree.tcl \
 	$(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
-FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/clock_sides.tcl $(FLOW_ROOT)/flow/gate_balance.tcl $(FLOW_ROOT)/flow/sram_early.tcl \
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/corner_rc.tcl $(FLOW_ROOT)/flow/clock_sides.tcl $(FLOW_ROOT)/flow/gate_balance.tcl $(FLOW_ROOT)/flow/sram_early.tcl \
 	$(FLOW_ROOT)/flow/shift_hold.tcl \
 	$(FLOW_ROOT)/constraints/tbs_shift.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/post_global_route.tcl \
@@ -86,7 +86,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 
 # Each stage's own report: slack by clock and by pipeline stage, area and the
 # density of each arm, as FIGURE lines.
-$(FLOW_REPORTS)/%_tbs.rpt: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/stage_report.tcl
+$(FLOW_REPORTS)/%_tbs.rpt: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/corner_rc.tcl
 	TBS_STAGE=$* $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$*_report_tbs
 
 .PHONY: place

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set db_stage $::env(TBS_STAGE)
 read_db $::env(RESULTS_DIR)/$db_stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TBS_FLOW)/corner_rc.tcl
 
 # Timing is read in the functional mode, with both test pins held at 0, on
 # propagated clocks once the tree is built.
