@@ -149,12 +149,16 @@ final: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_tbs.rpt
 
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply pin. Each SDC is checked in its own
-# session, since OpenSTA cannot drop constraints once read.
-.PHONY: place-check
-place-check: $(FLOW_REPORTS)/3_place_tbs.rpt
-	TBS_CHECK_VIEW=flow $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_flow
-	TBS_CHECK_VIEW=func $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_func
-	TBS_CHECK_VIEW=shift $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_shift
+# session, since OpenSTA cannot drop constraints once read. The sessions and
+# the stage report need only the placed database, so make -j runs them side by
+# side.
+PLACE_CHECK_VIEWS := $(addprefix place-check-,flow func shift)
+
+.PHONY: place-check $(PLACE_CHECK_VIEWS)
+place-check: $(FLOW_REPORTS)/3_place_tbs.rpt $(PLACE_CHECK_VIEWS)
+
+$(PLACE_CHECK_VIEWS): place-check-%: $(FLOW_RESULTS)/3_place.odb
+	TBS_CHECK_VIEW=$* $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_check_$*
 
 # PICTURE
 
