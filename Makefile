@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/tbs.toml
 SCAN_CHAINS := build/dft/scan_chains.txt
+CHECK_CPUS ?= 8-14
+CHECK_PIN := taskset -c $(CHECK_CPUS)
 
 include model/rules.mk
 include tb/rules.mk
@@ -23,25 +25,25 @@ help:
 # OWN CHECKS
 
 formal:
-	tests/formal/run.sh
+	$(CHECK_PIN) tests/formal/run.sh
 
 four-state:
-	tests/fourstate/run.sh
+	$(CHECK_PIN) tests/fourstate/run.sh
 
 interp:
-	tests/interp/run.sh
+	$(CHECK_PIN) tests/interp/run.sh
 
 checks: place-check
-	python3 scripts/checks/floorplan.py $(PLACED_ODB) --chains $(SCAN_CHAINS)
-	python3 scripts/checks/fanout.py $(PLACED_ODB)
+	$(CHECK_PIN) python3 scripts/checks/floorplan.py $(PLACED_ODB) --chains $(SCAN_CHAINS)
+	$(CHECK_PIN) python3 scripts/checks/fanout.py $(PLACED_ODB)
 
 # SIGN-OFF
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(CHECK_PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-early: place-check
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+early: $(FLOW_RESULTS)/3_place.odb
+	$(CHECK_PIN) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # The command runs in full, and the own checks run on the final database
 # whatever its verdict, so that every miss is seen in one pass.

@@ -6,4 +6,4 @@ cases:
 	python3 -m model.cases --taps $(MODEL_TAPS) --out tests/cases
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model
+	$(CHECK_PIN) python3 -m pytest -q -p no:cacheprovider model
