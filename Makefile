@@ -14,7 +14,8 @@ include flow/rules.mk
 
 help:
 	@echo "make test        what CI runs: model tests, formal, four-state and interpolation"
-	@echo "                 checks, bench and mutants, the flow to placement with its checks"
+	@echo "                 checks, bench and mutants, the flow to placement with its checks,"
+	@echo "                 side by side (the flow on FLOW_CPUS, 0-7, the rest on CHECK_CPUS, 8-14)"
 	@echo "make cases       regenerate the bench vectors from the reference model"
 	@echo "make bench       run every bench case"
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
@@ -86,4 +87,17 @@ handoff: final
 	rm $(HANDOFF)/tbs_top_abstract.lef
 
 # CI
-test: model-test formal four-state interp signoff-ci checks early
+
+# The parts run side by side, the flow on FLOW_CPUS and the rest on
+# CHECK_CPUS. Every part runs to its end even when another has failed, so that
+# one pass shows every failure, and each target's output is held back and
+# printed in one piece when it ends.
+TEST_PARTS := model-test formal four-state interp signoff-ci checks early
+
+test:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going --jobs --output-sync=target $(TEST_PARTS); \
+	status=$$?; \
+	verdict=$$([ $$status -eq 0 ] && echo passed || echo FAILED); \
+	echo "make test $$verdict in $$(( $$(date +%s) - start )) s (flow on cores $(FLOW_CPUS), the rest on $(CHECK_CPUS))"; \
+	exit $$status
