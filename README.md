@@ -116,6 +116,44 @@ coverage, mutants), the flow through placement with its constraint checks, the
 floorplan, scan and fanout checks on the placed database, and the sign-off's
 early check on that database.
 
+The parts run side by side in one `make -j` on disjoint cores of the 15-core
+CI machine. The flow keeps its eight threads on cores 0-7 (`FLOW_CPUS`),
+because a placement repeats exactly only at a fixed thread count, and every
+other part is pinned to cores 8-14 (`CHECK_CPUS`). The sign-off command takes
+its job count from the cores it is pinned to. Every part runs to its end even
+when another fails, each target's output is printed in one piece when the
+target ends, and the last line gives the verdict and the wall time. A failing
+part makes `make test` exit non-zero. On another machine both core sets can be
+given, for example `make test FLOW_CPUS=0-3 CHECK_CPUS=4-7`.
+
+The flow to placement sets the length of the run. The other parts end while
+it places, and the checks on the placed database then run side by side.
+
+| Part | Cores | Time |
+|---|---|---|
+| Model unit tests | 8-14 | 2 s |
+| Commit-wrap proof | 8-14 | 41 s |
+| Four-state reset check | 8-14 | 1 s |
+| Interpolation check | 8-14 | 14 s |
+| Sign-off CI part (lock, design, bench, coverage, mutants) | 8-14 | about 5 min |
+| Synthesis | 0-7 | 188 s |
+| Floorplan | 0-7 | 92 s |
+| Placement | 0-7 | 777 s |
+| Stage report and the three constraint sessions of `place-check` | 0-7 | 77 s (the flow view) |
+| Floorplan and fanout checks on the placed database | 8-14 | 8 s |
+| Early sign-off | 8-14 | about 70 s |
+
+The flow's times are those of commit fb7ea74 on cores 0-7, and the other
+checks were timed alone on cores 13-14. The two sign-off runs use every core
+they are given. On cores 13-14 the CI part took 847 s and the early run 144 s,
+against about 185 s and 70 s on the whole machine in earlier CI runs, so the
+table gives estimates for cores 8-14.
+
+CI took 1565 s with the parts one after another. Side by side, the estimate is
+about 1180 s (20 minutes) with the package installation, of which about 1150 s
+is the flow and its checks. This is an estimate: the run from a clean clone on
+all 15 cores has not been made yet.
+
 Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
 `make handoff` (GDS, LEF, Liberty at the slow and fast corners, netlist, scan
