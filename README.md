@@ -124,7 +124,9 @@ its job count from the cores it is pinned to. Every part runs to its end even
 when another fails, each target's output is printed in one piece when the
 target ends, and the last line gives the verdict and the wall time. A failing
 part makes `make test` exit non-zero. On another machine both core sets can be
-given, for example `make test FLOW_CPUS=0-3 CHECK_CPUS=4-7`.
+given, for example `make test FLOW_CPUS=0-3 CHECK_CPUS=4-7`. The placed
+database does not depend on them: with its eight threads on cores 13-14, the
+flow wrote the same 3_place.odb (the same checksum) as on cores 0-7.
 
 The flow to placement sets the length of the run. The other parts end while
 it places, and the checks on the placed database then run side by side.
@@ -149,10 +151,11 @@ they are given. On cores 13-14 the CI part took 847 s and the early run 144 s,
 against about 185 s and 70 s on the whole machine in earlier CI runs, so the
 table gives estimates for cores 8-14.
 
-CI took 1565 s with the parts one after another. Side by side, the estimate is
-about 1180 s (20 minutes) with the package installation, of which about 1150 s
-is the flow and its checks. This is an estimate: the run from a clean clone on
-all 15 cores has not been made yet.
+CI took 1565 s with the parts one after another. Side by side, the estimate
+for commit b11f1d5 is 1160 to 1180 s (19 to 20 minutes): about 1150 s for the
+flow to placement and the checks after it, and the rest for the packages. This
+is an estimate, since the run from a clean clone on all 15 cores has not been
+made yet.
 
 Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
