@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/tbs.toml
 SCAN_CHAINS := build/dft/scan_chains.txt
+CHECK_CPUS ?= 8-14
+CHECK_PIN := taskset -c $(CHECK_CPUS)
 
 include model/rules.mk
 include tb/rules.mk
@@ -13,7 +15,8 @@ include flow/rules.mk
 
 help:
 	@echo "make test        what CI runs: model tests, formal, four-state and interpolation"
-	@echo "                 checks, bench and mutants, the flow to placement with its checks"
+	@echo "                 checks, bench and mutants, the flow to placement with its checks,"
+	@echo "                 side by side (the flow on FLOW_CPUS, 0-7, the rest on CHECK_CPUS, 8-14)"
 	@echo "make cases       regenerate the bench vectors from the reference model"
 	@echo "make bench       run every bench case"
 	@echo "make place       synthesis, floorplan and placement with scan and clones"
@@ -30,25 +33,25 @@ help:
 # OWN CHECKS
 
 formal:
-	tests/formal/run.sh
+	$(CHECK_PIN) tests/formal/run.sh
 
 four-state:
-	tests/fourstate/run.sh
+	$(CHECK_PIN) tests/fourstate/run.sh
 
 interp:
-	tests/interp/run.sh
+	$(CHECK_PIN) tests/interp/run.sh
 
 checks: place-check
-	python3 scripts/checks/floorplan.py $(PLACED_ODB) --chains $(SCAN_CHAINS)
-	python3 scripts/checks/fanout.py $(PLACED_ODB)
+	$(CHECK_PIN) python3 scripts/checks/floorplan.py $(PLACED_ODB) --chains $(SCAN_CHAINS)
+	$(CHECK_PIN) python3 scripts/checks/fanout.py $(PLACED_ODB)
 
 # SIGN-OFF
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(CHECK_PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-early: place-check
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+early: $(FLOW_RESULTS)/3_place.odb
+	$(CHECK_PIN) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # The command runs in full, and the own checks, the hand-off views and the
 # read-in run on the final database whatever its verdict, so that every miss
@@ -118,4 +121,17 @@ readin-bad:
 	taskset -c $(FLOW_CPUS) flow/readin/bad_views.sh $(HANDOFF)
 
 # CI
-test: model-test formal four-state interp signoff-ci checks early
+
+# The parts run side by side, the flow on FLOW_CPUS and the rest on
+# CHECK_CPUS. Every part runs to its end even when another has failed, so that
+# one pass shows every failure, and each target's output is held back and
+# printed in one piece when it ends.
+TEST_PARTS := model-test formal four-state interp signoff-ci checks early
+
+test:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going --jobs --output-sync=target $(TEST_PARTS); \
+	status=$$?; \
+	verdict=$$([ $$status -eq 0 ] && echo passed || echo FAILED); \
+	echo "make test $$verdict in $$(( $$(date +%s) - start )) s (flow on cores $(FLOW_CPUS), the rest on $(CHECK_CPUS))"; \
+	exit $$status
