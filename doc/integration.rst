@@ -8,7 +8,7 @@ in the interface note (Shantou-TBS interface), and the reasons behind the
 outline, the clocks and the budgets in the specification (Shantou-TBS
 specification).
 
-Every figure below is from run 016b2, the pass named in the README. The pin,
+Every figure below is from run 018 (``make signoff`` of commit 4430f4c), named in the README. The pin,
 supply, clock, model and chain tables are written by ``flow/handoff_report.py``
 at the end of ``make handoff`` into ``build/handoff/tbs_top_report.txt``, and
 the read-in figures by ``make readin``, so both can be taken again from the
@@ -121,8 +121,8 @@ In the read-in trial a grid of 5 um TopMetal2 straps at 75.6 um joined all 36
 VDD and 37 VSS straps, with 648 and 660 cuts.
 
 The block's own static drop is limited to 3% of the supply a rail, measured
-from its TopMetal1 straps to the cells. Run 016b2 measured 0.11% on VDD and
-0.13% on VSS at 161.0 mW. The rest of the chip's supply budget is the chip's,
+from its TopMetal1 straps to the cells. Run 018 measured 0.16% on VDD and
+0.14% on VSS at 162.1 mW. The rest of the chip's supply budget is the chip's,
 and it includes the drop along each TopMetal1 strap between the chip's cuts,
 because the sign-off fed every strap over its whole length.
 
@@ -145,10 +145,10 @@ section on clock trees), and their lead is given against the mean.
 ========== ====== ========= ============== ============ ===============
 Clock      Corner Mean (ns) Range (ns)     Spread (ns)  SRAM lead (ns)
 ========== ====== ========= ============== ============ ===============
-clk_servo  slow   2.394     2.220 to 2.588 0.368        0.732 to 0.938
-clk_servo  fast   1.094     1.015 to 1.206 0.191        0.318 to 0.413
-clk_fabric slow   1.283     1.140 to 1.361 0.221        none
-clk_fabric fast   0.586     0.514 to 0.644 0.130        none
+clk_servo  slow   2.460     2.271 to 2.729 0.458        0.646 to 0.914
+clk_servo  fast   1.078     1.001 to 1.190 0.189        0.287 to 0.395
+clk_fabric slow   1.327     1.198 to 1.448 0.250        none
+clk_fabric fast   0.565     0.508 to 0.629 0.121        none
 ========== ====== ========= ============== ============ ===============
 
 The shift mode runs on the same trees and has the same figures.
@@ -224,12 +224,12 @@ Notes on reading the models:
 * Clock the block with propagated clocks. With an ideal clock OpenSTA takes the
   block's internal tree out of every arc.
 * The clock tree paths on each clock pin give the earliest and latest sink.
-  The earliest is an SRAM clock pin, so the minimum (1.456 ns for
+  The earliest is an SRAM clock pin, so the minimum (1.546 ns for
   ``clk_servo`` at the slow corner) is not the point that the budgets count
   from. Each clock pin therefore carries the mean register arrival as the user
   attribute ``tbs_register_arrival`` (in ns, declared by ``define`` in the
-  library group). Launching the servo inputs at the minimum instead gives
-  -0.29 ns of hold at the slow corner.
+  library group). Launching the servo inputs at the minimum instead gave
+  -0.29 ns of hold at the slow corner (run 016b2).
 * Setup and hold at the inputs are scalars for an ideal edge at the pin. Drive
   each input from a cell at least as strong as ``sg13g2_buf_4`` near the pin,
   as the block's sign-off assumed.
@@ -309,22 +309,22 @@ and the hand-off LEF and Liberty:
   launched and captured by virtual clocks at ``tbs_register_arrival``, and
   requires a setup and a hold check on every budgeted port, met.
 
-Run 016b2 passed with no overflow, 190 of 190 nets routed on their side, and
+Run 018 passed with no overflow, 190 of 190 nets routed on their side, and
 these worst slacks at the block's pins:
 
 ===== ====== ============== ============ ===========
 Mode  Corner Ports          Setup (ns)   Hold (ns)
 ===== ====== ============== ============ ===========
-func  slow   servo inputs   +1.703       +0.644
-func  slow   fabric inputs  +2.429       +0.527
-func  slow   fabric outputs +4.115       +0.592
-func  fast   servo inputs   +2.672       +0.218
-func  fast   fabric inputs  +4.398       +0.187
-func  fast   fabric outputs +4.825       +0.214
-shift slow   scan inputs    +27.506      +0.510
-shift slow   scan outputs   +27.140      +0.625
-shift fast   scan inputs    +28.852      +0.184
-shift fast   scan outputs   +28.591      +0.208
+func  slow   servo inputs   +1.198       +0.723
+func  slow   fabric inputs  +2.368       +0.556
+func  slow   fabric outputs +4.062       +0.585
+func  fast   servo inputs   +2.542       +0.217
+func  fast   fabric inputs  +4.459       +0.193
+func  fast   fabric outputs +4.849       +0.207
+shift slow   scan inputs    +27.184      +0.841
+shift slow   scan outputs   +26.789      +0.595
+shift fast   scan inputs    +28.741      +0.234
+shift fast   scan outputs   +28.543      +0.161
 ===== ====== ============== ============ ===========
 
 ``make readin-bad`` runs the same trial on two broken copies of the LEF, one
@@ -341,13 +341,13 @@ What was checked
 ----------------
 
 ======================================== ================================ ===========================
-Check                                    By                               Run 016b2
+Check                                    By                               Run 018
 ======================================== ================================ ===========================
 DRC, the kit's main deck, on the GDS     sign-off ``drc``                 no marker (590 rules)
 LVS, the SRAMs as the kit's black boxes  sign-off ``lvs``                 clean
 Antennas and routing inside the block    sign-off ``antenna``,            clean
                                          ``routing``
-Static drop                              sign-off ``ir``                  0.11% VDD, 0.13% VSS
+Static drop                              sign-off ``ir``                  0.16% VDD, 0.14% VSS
 Block timing, all corners and modes      sign-off ``timing``              met
 Chains shift through the netlist         ``scripts/checks/scan_shift.sh`` clean
 Notch free, OVERLAP outline              ``flow/handoff_lef.py``, read-in pass
@@ -355,7 +355,7 @@ Pins on their edges, TopMetal2 free      read-in                          pass
 LEF and Liberty agree                    read-in                          192 pins in all four models
 Supply straps joined from TopMetal2      read-in                          73 of 73 straps
 Global route to every pin from its side  read-in                          overflow 0
-Port budgets, both modes, both corners   read-in                          worst +0.184 ns
+Port budgets, both modes, both corners   read-in                          worst +0.161 ns
 SDC files stand alone                    ``flow/handoff_sdc.tcl``         pass
 Chain file reads, lengths agree          ``flow/handoff_report.py``       8 chains
 ======================================== ================================ ===========================
@@ -372,8 +372,7 @@ Not checked:
 * antennas on chip wires into the block: the abstract LEF has no antenna
   values, so the chip's router cannot see the gates behind the inputs, and
   long chip wires into the block need their own protection;
-* flat chip timing with the netlist and the SPEF, and the models at maximum
-  RC;
+* flat chip timing with the netlist and the SPEF;
 * the switching of ``test_mode`` and ``scan_enable``, and reset timing at the
   chip's level;
 * drop in the chip's grid.

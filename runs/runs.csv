@@ -65,3 +65,10 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,threads
 016b2,e9991b5 second ECO with the load step and margin 0.4 ns,ECO after (repaired database extracted),0.243,,0.043,,0,,,
 016b2,e9991b5 second ECO with the load step and margin 0.4 ns,final database (flow's nominal extraction),0.399,0.00,0.028,0,0,1588015,82124,
 016b2,e9991b5 second ECO with the load step and margin 0.4 ns,sign-off (slow corner at maximum RC),0.223,,0.030,,0,1588015,82124,
+017,fb7ea74 clean make signoff,routed before ECO (extracted at maximum RC),-0.259,,-0.022,,,,,8
+017,fb7ea74 clean make signoff,ECO after (repaired database extracted),0.243,,0.033,,0,,,8
+017,fb7ea74 clean make signoff,sign-off (slow corner at maximum RC),0.223,,0.030,,0,1588015,82124,8
+018,4430f4c clean make signoff,global route (estimate at maximum RC; judging run on 016b's floorplan),-0.264,-0.67,0.049,0,,1594774,82514,8
+018,4430f4c clean make signoff,routed before ECO (extracted at maximum RC),0.183,,0.002,,,,,8
+018,4430f4c clean make signoff,ECO after (repaired database extracted),0.396,,0.062,,0,,,8
+018,4430f4c clean make signoff,sign-off (slow corner at maximum RC; record check failed),0.388,,0.059,,0,1601047,82930,8
