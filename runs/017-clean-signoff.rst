@@ -30,7 +30,7 @@ and 25 at -0.251 ns after it, the ECO's -0.259 to +0.243 ns (functional) and
 hold -0.173 to +0.033 ns (shift), and at sign-off the same 82,124 cells,
 +0.222572 ns of setup and +0.030345 ns of hold. 016b2 is therefore a rebuild of
 the committed flow at 8 threads, and 017 is the pass of record of commit
-fb7ea74 (flow of e9991b5). Its ECO, in the form the issue asks for:
+fb7ea74 (flow of e9991b5). Its ECO, estimated against extracted:
 
 =========== ========================== ==========================
 ECO round   estimated after repair     extracted after routing
