@@ -185,9 +185,9 @@ The ECO is now a small correction:
 ============================ ============================ ============================
 ECO round (018)              estimated after repair       extracted after routing
 ============================ ============================ ============================
-functional, before           setup +0.183, hold +0.002    (extracted)
+functional, before repair    -                            setup +0.183, hold +0.002
 functional                   setup +0.407, hold +0.074    setup +0.396, hold +0.063
-shift, before                hold -0.169                  (extracted)
+shift, before repair         -                            hold -0.169
 shift                        hold +0.074                  hold +0.062
 ============================ ============================ ============================
 
