@@ -125,12 +125,15 @@ readin-bad:
 # The parts run side by side, the flow on FLOW_CPUS and the rest on
 # CHECK_CPUS. Every part runs to its end even when another has failed, so that
 # one pass shows every failure, and each target's output is held back and
-# printed in one piece when it ends.
+# printed in one piece when it ends. The flow skips its own metric reports
+# here (FLOW_REPORTING in flow/rules.mk), which no check reads; the placed
+# database is the same with and without them.
 TEST_PARTS := model-test formal four-state interp signoff-ci checks early
 
 test:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going --jobs --output-sync=target $(TEST_PARTS); \
+	$(MAKE) --no-print-directory --keep-going --jobs --output-sync=target \
+		FLOW_REPORTING=SKIP_REPORT_METRICS=1 $(TEST_PARTS); \
 	status=$$?; \
 	verdict=$$([ $$status -eq 0 ] && echo passed || echo FAILED); \
 	echo "make test $$verdict in $$(( $$(date +%s) - start )) s (flow on cores $(FLOW_CPUS), the rest on $(CHECK_CPUS))"; \

@@ -9,9 +9,13 @@ FLOW_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2
 
 # The flow runs from the installed ORFS, with its work area under build/flow.
 # Make's own flags stay out of it, so that a variable given to the top level
-# does not leak into the flow's variables.
+# does not leak into the flow's variables. FLOW_REPORTING is empty but for
+# `make test`, which sets SKIP_REPORT_METRICS=1 there: the flow's own metric
+# reports (ORFS report_metrics) only write reports that no check reads, and
+# the databases are the same without them.
+FLOW_REPORTING ?=
 FLOW_ORFS = MAKEFLAGS= taskset -c $(FLOW_CPUS) make --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_REPORTING)
 
 # STAGE INPUTS
 
