@@ -78,10 +78,11 @@ final-checks: final
 # HAND-OFF VIEWS
 
 # Each timing view is written in a session with only its corner loaded, in the
-# functional mode and in the shift mode.
+# functional mode and in the shift mode, and each mode's standalone SDC in a
+# session of its own, since the views leave the SDC's driving cells out.
 HANDOFF := $(abspath build/handoff)
-handoff_view = TBS_HANDOFF=$(HANDOFF) TBS_HANDOFF_MODE=$(1) $(FLOW_ORFS) run \
-	RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_handoff_$(1)_$(2) CORNERS=$(2)
+handoff_view = TBS_HANDOFF=$(HANDOFF) TBS_HANDOFF_MODE=$(1) TBS_HANDOFF_PART=$(3) $(FLOW_ORFS) run \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_handoff_$(1)_$(2)_$(3) CORNERS=$(2)
 HANDOFF_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/tbs/base
 handoff_sdc = TBS_HANDOFF=$(HANDOFF) TBS_SDC_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	TBS_SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
@@ -96,10 +97,12 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tbs_top.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tbs_top.spef
 	cp $(SCAN_CHAINS) $(HANDOFF)/tbs_top_scan_chains.txt
-	$(call handoff_view,func,slow)
-	$(call handoff_view,func,fast)
-	$(call handoff_view,shift,slow)
-	$(call handoff_view,shift,fast)
+	$(call handoff_view,func,slow,sdc)
+	$(call handoff_view,shift,slow,sdc)
+	$(call handoff_view,func,slow,model)
+	$(call handoff_view,func,fast,model)
+	$(call handoff_view,shift,slow,model)
+	$(call handoff_view,shift,fast,model)
 	TBS_HANDOFF=$(HANDOFF) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl \
 		RUN_LOG_NAME_STEM=7_handoff_layout
 	python3 flow/handoff_lef.py --def $(FLOW_RESULTS)/6_final.def \

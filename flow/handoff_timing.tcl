@@ -20,16 +20,49 @@ set corner $::env(CORNERS)
 set handoff $::env(TBS_HANDOFF)
 unset -nocomplain ::env(TBS_SCAN_FREE)
 set ::clock_tree_built 1
-source $::env(TBS_ROOT)/constraints/tbs_$mode.sdc
-set_clock_latency -source 0 [all_clocks]
+set sdc $::env(TBS_ROOT)/constraints/tbs_$mode.sdc
 
 # CONSTRAINTS
 
-# Written standalone: write_sdc resolves the mean-arrival reference pins into
-# plain -reference_pin options, so no file outside the hand-off is sourced.
-if {$corner eq "slow"} {
+# The standalone SDC is written in a session of its own (TBS_HANDOFF_PART
+# sdc, at the slow corner), from the block's SDC as signed off, driving cells
+# included. write_sdc resolves the mean-arrival reference pins into plain
+# -reference_pin options, so no file outside the hand-off is sourced.
+if {$::env(TBS_HANDOFF_PART) eq "sdc"} {
+  source $sdc
+  set_clock_latency -source 0 [all_clocks]
   write_sdc $handoff/tbs_top_$mode.sdc
+  puts "FIGURE handoff sdc $mode written"
+  exit
 }
+
+# The timing views are written with ideal drivers at the inputs, because
+# write_timing_model counts an input's driving cell into every arc, the clock
+# ports' too, and the chip adds its own drivers at its level. In OpenSTA
+# neither set_drive 0 nor set_input_transition 0 takes a driving cell off a
+# port (a one-buffer test gave 0.032 ns at the port after both), so the
+# SDC's set_driving_cell is not applied in this session at all.
+rename set_driving_cell tbs_set_driving_cell
+proc set_driving_cell {args} {}
+source $sdc
+rename set_driving_cell {}
+rename tbs_set_driving_cell set_driving_cell
+set_clock_latency -source 0 [all_clocks]
+
+# Every input must then have a zero transition at the pin.
+set driven {}
+foreach port [all_inputs] {
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    if {[get_property $port $property] != 0} {
+      lappend driven [get_full_name $port]
+      break
+    }
+  }
+}
+if {[llength $driven]} {
+  utl::error FLW 912 "[llength $driven] inputs have a transition in the $mode $corner view: [lrange $driven 0 4]"
+}
+puts "FIGURE handoff ideal inputs $mode $corner [llength [all_inputs]]"
 
 # CLOCK ARRIVALS
 
@@ -66,10 +99,6 @@ close $figures
 
 # TIMING MODEL
 
-# The model is written with ideal drivers at the inputs, because
-# write_timing_model counts the clock port's driving cell into every arc and
-# the chip's own drivers are added again at its level.
-set_drive 0 [all_inputs]
 set model $handoff/[expr {$mode eq "func" ? "tbs_top_$corner.lib" : "tbs_top_shift_$corner.lib"}]
 write_timing_model -scene $corner $model
 
