@@ -81,7 +81,8 @@ notes. Open:
 
 - One clean `make signoff` of a commit holding run 018's record, which would
   make run 018's flow the pass of record with nothing failed.
-- The CI time on all 15 cores (the last dry run had 8 cores, see Commands).
+- CI time: 1849 s measured for commit 5181b43, over the 20 minutes aimed at;
+  the present commit's time is not measured yet (see Commands).
 
 Known weaknesses, from the runs and not from a failing check:
 
@@ -161,26 +162,31 @@ it places, and the checks on the placed database then run side by side.
 | Four-state reset check | 8-14 | 1 s |
 | Interpolation check | 8-14 | 14 s |
 | Sign-off CI part (lock, design, bench, coverage, mutants) | 8-14 | about 5 min |
-| Synthesis | 0-7 | 188 s |
-| Floorplan | 0-7 | 92 s |
-| Placement | 0-7 | 777 s |
+| Synthesis | 0-7 | 221 s |
+| Floorplan | 0-7 | 34 s |
+| Placement | 0-7 | 1005 s |
 | Stage report and the three constraint sessions of `place-check` | 0-7 | 77 s (the flow view) |
 | Floorplan and fanout checks on the placed database | 8-14 | 8 s |
 | Early sign-off | 8-14 | about 70 s |
 
-The flow's times are those of commit fb7ea74 on cores 0-7, and the other
+The flow's times are those of commit e43478c as `make test` runs it, taken on
+cores 8-14 beside run 019, and the other
 checks were timed alone on cores 13-14. The two sign-off runs use every core
 they are given. On cores 13-14 the CI part took 847 s and the early run 144 s,
 against about 185 s and 70 s on the whole machine in earlier CI runs, so the
 table gives estimates for cores 8-14.
 
-CI took 1565 s with the parts one after another (commit 99bde68). Side by
-side, the estimate for commit b11f1d5 on the 15-core machine is 1160 to
-1180 s (19 to 20 minutes): about 1150 s for the flow to placement and the
-checks after it, and the rest for the packages. A clean-clone dry run of
-commit 32c3cd0 passed, but it had only cores 0-7 for every part (another run
-held cores 8-14), so the flow and the sign-off CI part shared eight cores and
-it took 2091 s. The time on all 15 cores has not been measured yet.
+CI took 1565 s with the parts one after another (commit 99bde68) and 1849 s
+side by side (commit 5181b43). The flow to placement sets that time, and
+about 400 s of it went to the flow's own metric reports, which no check
+reads. `make test` now skips them (`SKIP_REPORT_METRICS=1`, passed only by
+the test target): on cores 8-14, beside a full run on cores 0-7, the flow
+to placement then took 1305 s, with floorplan 27 s (was 104 s), resizing
+552 s (752 s) and detailed placement 93 s (208 s), and every placement step
+wrote the same database as run 019 (same checksums). The CI time of the
+present commit has not been measured yet; from those steps it should be
+about 1450 s, still over the 20 minutes aimed at, because the resizing step
+alone takes nine minutes at the flow's slew margin.
 
 Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
