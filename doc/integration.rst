@@ -217,7 +217,13 @@ and ``scan_enable`` held low), the shift models under
 ``constraints/tbs_shift.sdc`` (both held high, both clocks at 40 ns). The clocks
 are propagated with no source latency, and the inputs have ideal drivers,
 because ``write_timing_model`` counts an input's driving cell into every arc and
-the chip adds its own drivers at its level.
+the chip adds its own drivers at its level. The SDC's ``set_driving_cell`` is
+therefore not applied in the model sessions (in OpenSTA, ``set_drive 0`` does
+not take a driving cell off a port), and each session fails if any input
+keeps a transition. The views of run 018, release 1.0's first build, still
+had the ``sg13g2_buf_4`` driver on every input. It made their register
+arrivals 0.119 ns (``clk_servo``) and 0.229 ns (``clk_fabric``) later at the
+slow corner and hid 0.029 ns of port hold at the read-in.
 
 Notes on reading the models:
 

@@ -81,8 +81,9 @@ notes. Open:
 
 - One clean `make signoff` of a commit holding run 018's record, which would
   make run 018's flow the pass of record with nothing failed.
-- CI time: 1849 s measured for commit 5181b43, over the 20 minutes aimed at;
-  the present commit's time is not measured yet (see Commands).
+- CI time: 1849 s for commit 5181b43, and 1439 s for a dry run of the
+  present test command on seven cores, over the 20 minutes aimed at (see
+  Commands).
 
 Known weaknesses, from the runs and not from a failing check:
 
@@ -183,10 +184,12 @@ reads. `make test` now skips them (`SKIP_REPORT_METRICS=1`, passed only by
 the test target): on cores 8-14, beside a full run on cores 0-7, the flow
 to placement then took 1305 s, with floorplan 27 s (was 104 s), resizing
 552 s (752 s) and detailed placement 93 s (208 s), and every placement step
-wrote the same database as run 019 (same checksums). The CI time of the
-present commit has not been measured yet; from those steps it should be
-about 1450 s, still over the 20 minutes aimed at, because the resizing step
-alone takes nine minutes at the flow's slew margin.
+wrote the same database as run 019 (same checksums). A clean-clone dry run
+of `.ci/run` at commit 2d53c93 with an empty HOME, every part on cores 8-14
+(run 019 held cores 0-7), passed in 1439 s (`make test` 1431 s). CI's own
+time for it is not known yet. It stays over the 20 minutes aimed at,
+because the resizing step alone takes nine minutes at the flow's slew
+margin.
 
 Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
