@@ -8,7 +8,9 @@ in the interface note (Shantou-TBS interface), and the reasons behind the
 outline, the clocks and the budgets in the specification (Shantou-TBS
 specification).
 
-Every figure below is from run 018 (``make signoff`` of commit 4430f4c), named in the README. The pin,
+Every figure below is from run 019, the pass of record (``make signoff`` of
+commit 5181b43), with the views built again by ``make handoff`` of commit
+c97f2b1 on its final database, as the README says. The pin,
 supply, clock, model and chain tables are written by ``flow/handoff_report.py``
 at the end of ``make handoff`` into ``build/handoff/tbs_top_report.txt``, and
 the read-in figures by ``make readin``, so both can be taken again from the
@@ -121,7 +123,7 @@ In the read-in trial a grid of 5 um TopMetal2 straps at 75.6 um joined all 36
 VDD and 37 VSS straps, with 648 and 660 cuts.
 
 The block's own static drop is limited to 3% of the supply a rail, measured
-from its TopMetal1 straps to the cells. Run 018 measured 0.16% on VDD and
+from its TopMetal1 straps to the cells. Run 019 measured 0.16% on VDD and
 0.14% on VSS at 162.1 mW. The rest of the chip's supply budget is the chip's,
 and it includes the drop along each TopMetal1 strap between the chip's cuts,
 because the sign-off fed every strap over its whole length.
@@ -145,10 +147,10 @@ section on clock trees), and their lead is given against the mean.
 ========== ====== ========= ============== ============ ===============
 Clock      Corner Mean (ns) Range (ns)     Spread (ns)  SRAM lead (ns)
 ========== ====== ========= ============== ============ ===============
-clk_servo  slow   2.460     2.271 to 2.729 0.458        0.646 to 0.914
-clk_servo  fast   1.078     1.001 to 1.190 0.189        0.287 to 0.395
-clk_fabric slow   1.327     1.198 to 1.448 0.250        none
-clk_fabric fast   0.565     0.508 to 0.629 0.121        none
+clk_servo  slow   2.341     2.152 to 2.610 0.458        0.646 to 0.914
+clk_servo  fast   1.037     0.959 to 1.148 0.189        0.288 to 0.395
+clk_fabric slow   1.098     0.969 to 1.219 0.250        none
+clk_fabric fast   0.494     0.437 to 0.558 0.121        none
 ========== ====== ========= ============== ============ ===============
 
 The shift mode runs on the same trees and has the same figures.
@@ -220,8 +222,9 @@ because ``write_timing_model`` counts an input's driving cell into every arc and
 the chip adds its own drivers at its level. The SDC's ``set_driving_cell`` is
 therefore not applied in the model sessions (in OpenSTA, ``set_drive 0`` does
 not take a driving cell off a port), and each session fails if any input
-keeps a transition. The views of run 018, release 1.0's first build, still
-had the ``sg13g2_buf_4`` driver on every input. It made their register
+keeps a transition. The views built before that, release 1.0's first build
+from run 018 among them, still had the ``sg13g2_buf_4`` driver on every
+input. It made their register
 arrivals 0.119 ns (``clk_servo``) and 0.229 ns (``clk_fabric``) later at the
 slow corner and hid 0.029 ns of port hold at the read-in.
 
@@ -230,7 +233,7 @@ Notes on reading the models:
 * Clock the block with propagated clocks. With an ideal clock OpenSTA takes the
   block's internal tree out of every arc.
 * The clock tree paths on each clock pin give the earliest and latest sink.
-  The earliest is an SRAM clock pin, so the minimum (1.546 ns for
+  The earliest is an SRAM clock pin, so the minimum (1.427 ns for
   ``clk_servo`` at the slow corner) is not the point that the budgets count
   from. Each clock pin therefore carries the mean register arrival as the user
   attribute ``tbs_register_arrival`` (in ns, declared by ``define`` in the
@@ -315,22 +318,22 @@ and the hand-off LEF and Liberty:
   launched and captured by virtual clocks at ``tbs_register_arrival``, and
   requires a setup and a hold check on every budgeted port, met.
 
-Run 018 passed with no overflow, 190 of 190 nets routed on their side, and
+Run 019 passed with no overflow, 190 of 190 nets routed on their side, and
 these worst slacks at the block's pins:
 
 ===== ====== ============== ============ ===========
 Mode  Corner Ports          Setup (ns)   Hold (ns)
 ===== ====== ============== ============ ===========
-func  slow   servo inputs   +1.198       +0.723
-func  slow   fabric inputs  +2.368       +0.556
+func  slow   servo inputs   +1.324       +0.692
+func  slow   fabric inputs  +2.502       +0.488
 func  slow   fabric outputs +4.062       +0.585
-func  fast   servo inputs   +2.542       +0.217
-func  fast   fabric inputs  +4.459       +0.193
-func  fast   fabric outputs +4.849       +0.207
-shift slow   scan inputs    +27.184      +0.841
-shift slow   scan outputs   +26.789      +0.595
-shift fast   scan inputs    +28.741      +0.234
-shift fast   scan outputs   +28.543      +0.161
+func  fast   servo inputs   +2.579       +0.208
+func  fast   fabric inputs  +4.498       +0.169
+func  fast   fabric outputs +4.849       +0.206
+shift slow   scan inputs    +27.203      +0.714
+shift slow   scan outputs   +26.679      +0.485
+shift fast   scan inputs    +28.748      +0.198
+shift fast   scan outputs   +28.514      +0.132
 ===== ====== ============== ============ ===========
 
 ``make readin-bad`` runs the same trial on two broken copies of the LEF, one
@@ -347,7 +350,7 @@ What was checked
 ----------------
 
 ======================================== ================================ ===========================
-Check                                    By                               Run 018
+Check                                    By                               Run 019
 ======================================== ================================ ===========================
 DRC, the kit's main deck, on the GDS     sign-off ``drc``                 no marker (590 rules)
 LVS, the SRAMs as the kit's black boxes  sign-off ``lvs``                 clean
@@ -361,7 +364,7 @@ Pins on their edges, TopMetal2 free      read-in                          pass
 LEF and Liberty agree                    read-in                          192 pins in all four models
 Supply straps joined from TopMetal2      read-in                          73 of 73 straps
 Global route to every pin from its side  read-in                          overflow 0
-Port budgets, both modes, both corners   read-in                          worst +0.161 ns
+Port budgets, both modes, both corners   read-in                          worst +0.132 ns
 SDC files stand alone                    ``flow/handoff_sdc.tcl``         pass
 Chain file reads, lengths agree          ``flow/handoff_report.py``       8 chains
 ======================================== ================================ ===========================

@@ -273,4 +273,5 @@ record of commit 278b664 (cores 0 to 6, beside run 019), ended::
 
 Run 019, a clean ``make signoff`` of commit 278b664 on cores 8 to 14, was
 started to make run 018's flow the pass of record. It had not ended when
-these records were written.
+these records were written, and it did not complete. A later run 019,
+of commit 5181b43 on cores 0 to 7, ended SIGNOFF PASS (run record 019).

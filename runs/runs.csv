@@ -72,3 +72,6 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,threads
 018,4430f4c clean make signoff,routed before ECO (extracted at maximum RC),0.183,,0.002,,,,,8
 018,4430f4c clean make signoff,ECO after (repaired database extracted),0.396,,0.062,,0,,,8
 018,4430f4c clean make signoff,sign-off (slow corner at maximum RC; record check failed),0.388,,0.059,,0,1601047,82930,8
+019,5181b43 clean make signoff (pass of record),routed before ECO (extracted at maximum RC),0.183,,0.002,,,,,8
+019,5181b43 clean make signoff (pass of record),ECO after (repaired database extracted),0.396,,0.062,,0,,,8
+019,5181b43 clean make signoff (pass of record),sign-off (slow corner at maximum RC),0.388,,0.059,,0,1601047,82930,8

@@ -12,41 +12,42 @@ quarter is left to the servo ADC.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the final database of run 018 (clean `make signoff` of
-commit 4430f4c), drawn by `make place-image IMAGE_STAGE=6_final` and
+The picture is the final database of run 019 (clean `make signoff` of
+commit 5181b43), drawn by `make place-image IMAGE_STAGE=6_final` and
 reduced to 900 pixels with ImageMagick.
 
 ## Status
 
-**Release 1.0** is cut from run 018, the best routed database: the flow of
-commit 4430f4c, with the sign-off record of commit 278b664.
-`signoff run signoff/tbs.toml --release` on it ended SIGNOFF PASS (31 groups passed, the
-record among them, nothing open). Its hand-off
-views (GDS, LEF, Liberty of both modes at the slow and fast corners, netlist,
-chains, SPEF, SDC) were built by that run's `make signoff`, and the read-in
-trial passed on them; they are not committed. To rebuild: `make signoff`
-from a clean checkout, which ends with `make handoff` and `make readin`.
+**Signed off.** Run 019 is the pass of record: one `make signoff` from a
+clean clone of commit 5181b43 in an empty build folder, at the flow's 8
+threads on cores 0-7, in 204 minutes. It ran synthesis, placement with scan,
+clock trees with the SRAM clock pins taken early, global and detailed
+routing, the routed-database ECO in both modes, the GDS, the whole sign-off,
+the own checks, the hand-off views and the read-in trial, and every one
+passed:
 
-Run 018 is one `make signoff` from a clean clone of commit 4430f4c in an
-empty build folder, at the flow's 8 threads (cores 8-14): synthesis,
-placement with scan, clock trees with the SRAM clock pins taken early,
-global and detailed routing, the routed-database ECO in both modes, the GDS,
-the whole sign-off, the own checks, the hand-off views and the read-in trial.
-Every check of the sign-off passed but one, `record`, which compares the
-run's figures with the committed record of run 017 and found setup 0.166 ns
-better than recorded, beyond the tolerance of 0.143 ns:
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tbs: 31 passed; not applicable: frozen, rebuilt, levels
 
-    fail setup_slack_ns: 0.38825, recorded as 0.22257 (within 0.143)
-    SIGNOFF FAIL tbs (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+Run 019 repeated run 018 (commit 4430f4c, the same flow, on cores 8-14)
+database for database, with the same checksums from synthesis to the filled
+database and the same sign-off figures. `signoff run --record` on run 019's
+database ended SIGNOFF PASS and wrote `runs/signoff.csv` with the same
+content as run 018's record (commit 278b664), so the committed record is
+run 019's as well.
 
-`signoff run --record` on run 018's database wrote its figures into
-`runs/signoff.csv` (commit 278b664). Run 017, the same `make signoff`
-of commit fb7ea74 (flow of e9991b5), ended SIGNOFF PASS with every own check
-passing, and is the last clean pass; it repeats run 016b2 figure for figure.
-A clean `make signoff` of a commit that holds run 018's record has not been
-run yet, so the closure by one clean run of the present flow is open.
+**Release 1.0** is cut from run 019. `signoff run signoff/tbs.toml --release`
+on its database, with the committed record, ended SIGNOFF PASS (31 groups
+passed, the record among them, nothing open). Its hand-off views (GDS,
+LEF, Liberty of both modes at the slow and fast corners, netlist, chains,
+SPEF, SDC) are built from run 019's final database by `make handoff` of
+commit c97f2b1, which writes the timing models with ideal input drivers
+(the views that run 019's own `make signoff` built still carried the SDC's
+input driver, see Known weaknesses). The read-in trial passed on both sets.
+The views are not committed. To rebuild: `make signoff` from a clean
+checkout, which ends with `make handoff` and `make readin`.
 
-| Target (specification) | Limit | Run 018 | Run 017 | State (018) |
+| Target (specification) | Limit | Run 019 (and 018) | Run 017 | State |
 |---|---|---|---|---|
 | Samples per cycle, four channels | 4.0 | 4.0 | 4.0 | met |
 | Latency, completing sample to lane register | at most 24 cycles | 19, no spread | 19 | met |
@@ -69,32 +70,38 @@ run yet, so the closure by one clean run of the present flow is open.
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | clean | met |
 | Outline (die area) | 5,080,000 to 5,081,500 um2 | 5,080,774 um2 | same | met |
 | Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass | pass | met |
-| Record of figures | within tolerance of `runs/signoff.csv` | failed against run 017's record | pass | rewritten from 018 |
+| Record of figures | within tolerance of `runs/signoff.csv` | pass against run 018's record | pass | met |
 
 The drc group runs the kit's main deck only (`decks.extra_rules = false`, as
 at a release of over 10,000 cells). On run 013c three of the extra decks
 passed and two had not ended after an hour.
 
-Closed: every target above in run 018 and in run 017, the frozen outline,
-the hand-off views of run 018 with the read-in trial, and the integration
-notes. Open:
+Closed: every target above in run 019, the frozen outline, the hand-off
+views with the read-in trial, the integration notes, and release 1.0.
+Open:
 
-- One clean `make signoff` of a commit holding run 018's record, which would
-  make run 018's flow the pass of record with nothing failed.
 - CI time: 1849 s for commit 5181b43, and 1439 s for a dry run of the
   present test command on seven cores, over the 20 minutes aimed at (see
   Commands).
 
 Known weaknesses, from the runs and not from a failing check:
 
+- The timing models built before commit 881b8c6 kept the SDC's
+  `sg13g2_buf_4` driver on every input, clock pins included, because
+  `set_drive 0` does not take a driving cell off a port in OpenSTA. That
+  made the register arrivals 0.12 ns (`clk_servo`) and 0.23 ns
+  (`clk_fabric`) late at the slow corner and hid 0.03 ns of port hold at the
+  read-in. The views are now written without the driver, and a model session
+  fails if any input keeps a transition. Release 1.0's first build, from run
+  018, had the old views.
 - The global-route estimate of short nets is pessimistic (about twice the
   wire capacitance under 5 fF), so the stage report at global route reads
-  the filter stage about 0.5 ns worse than the routed result (run 018:
-  -0.264 ns at global route, +0.183 ns extracted before the ECO).
+  the filter stage about 0.5 ns worse than the routed result (run 018's
+  flow: -0.264 ns at global route, +0.183 ns extracted before the ECO).
 - The routed-database ECO sizes cells and swaps pins but does not buffer
-  (RSZ-0074 on runs 013c and 015a). Run 018's ECO needed 3 resized cells
-  and 3 hold buffers, and its estimate was within 0.011 ns of the extracted
-  result.
+  (RSZ-0074 on runs 013c and 015a). Runs 018 and 019 needed 3 resized cells
+  and 3 hold buffers there, and the estimate was within 0.011 ns of the
+  extracted result.
 - The hold rounds of the ECO stop at +0.074 ns estimated, short of their
   0.1 ns margin, on the servo reset synchronizer's second stage.
 - The repair after global routing runs without buffering, because with it
@@ -103,7 +110,7 @@ Known weaknesses, from the runs and not from a failing check:
 The planned size is the synthesized netlist at `TAPS = 9`, about 64,000
 cells without buffers and ties (specification, Sizing). The size limit
 `cells = 128000` is twice that, and sign-off's size check counts 63,971
-logic cells against it (runs 017 and 018). The first estimate of about
+logic cells against it (runs 017, 018 and 019). The first estimate of about
 31,500 placed standard cells lies below every count that synthesis gave,
 because the kit has no full-adder cell and its flip-flops are large.
 
