@@ -106,8 +106,11 @@ read-in, worst hold (func, fast)     +0.193 ns         +0.169 ns
 read-in, worst hold (shift, fast)    +0.161 ns         +0.132 ns
 ==================================== ================= =================
 
-The spreads and SRAM leads moved by 1 ps at most. The driver hid about 0.03 ns of
-hold at the block's pins, and the read-in still passes every budget.
+The spreads and SRAM leads moved by 1 ps at most. The driver hid about
+0.03 ns of hold at the block's pins, and the read-in still passes every
+budget. ``make readin-bad`` on the rebuilt views passed, because the trial
+failed on both broken LEFs (GRT-0116 and ``fab_in_data[0]`` off its side
+for the moved pin, one shape in the notch for the other).
 
 Record and release
 ------------------

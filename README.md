@@ -80,9 +80,9 @@ Closed: every target above in run 019, the frozen outline, the hand-off
 views with the read-in trial, the integration notes, and release 1.0.
 Open:
 
-- CI time: 1849 s for commit 5181b43, and 1439 s for a dry run of the
-  present test command on seven cores, over the 20 minutes aimed at (see
-  Commands).
+- CI's own time for the present test command: CI took 1849 s for commit
+  5181b43, and a clean-clone dry run of commit a9a6aaf on this 15-core
+  machine passed in 1125 s (see Commands).
 
 Known weaknesses, from the runs and not from a failing check:
 
@@ -192,11 +192,11 @@ the test target): on cores 8-14, beside a full run on cores 0-7, the flow
 to placement then took 1305 s, with floorplan 27 s (was 104 s), resizing
 552 s (752 s) and detailed placement 93 s (208 s), and every placement step
 wrote the same database as run 019 (same checksums). A clean-clone dry run
-of `.ci/run` at commit 2d53c93 with an empty HOME, every part on cores 8-14
-(run 019 held cores 0-7), passed in 1439 s (`make test` 1431 s). CI's own
-time for it is not known yet. It stays over the 20 minutes aimed at,
-because the resizing step alone takes nine minutes at the flow's slew
-margin.
+of `.ci/run` at commit a9a6aaf with an empty HOME, on the idle 15-core
+machine, passed in 1125 s (`make test` 1120 s, flow on cores 0-7, the rest
+on 8-14), under the 20 minutes aimed at. An earlier dry run of commit
+2d53c93 with every part on cores 8-14 took 1439 s. CI's own time for these
+commits is not known yet.
 
 Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
