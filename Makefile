@@ -1,7 +1,26 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# RELEASES
+# Release 1.1 is release 1.0 with the modules of release/1.1/rtl in place of
+# their 1.0 versions, and is the default. `make RELEASE=1.0 ...` builds release
+# 1.0 from its own files. Both use the same build folder, and the stamps of
+# each stage rebuild what a change of release touches.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+FLOW_DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/tbs.toml
+CASES_DIR := tests/cases
+else ifeq ($(RELEASE),1.1)
+FLOW_DESIGN_JSON := release/1.1/design.json
+FLOW_CONFIG := release/1.1/config.mk
+SIGNOFF_CONFIG := signoff/tbs-1.1.toml
+CASES_DIR := tests/cases-1.1
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+
 SCAN_CHAINS := build/dft/scan_chains.txt
 CHECK_CPUS ?= 8-14
 CHECK_PIN := taskset -c $(CHECK_CPUS)

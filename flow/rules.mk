@@ -1,4 +1,6 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
 FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tbs/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tbs/base
@@ -15,13 +17,13 @@ FLOW_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2
 # the databases are the same without them.
 FLOW_REPORTING ?=
 FLOW_ORFS = MAKEFLAGS= taskset -c $(FLOW_CPUS) make --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_REPORTING)
+	DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) $(FLOW_REPORTING)
 
 # STAGE INPUTS
 
-FLOW_RTL := $(shell python3 -c 'import json; d = json.load(open("$(FLOW_ROOT)/design.json")); print(" ".join(d["files"]))' 2>/dev/null)
-FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/design.json $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL)) \
-	$(FLOW_ROOT)/constraints/tbs_func.sdc
+FLOW_RTL := $(shell python3 -c 'import json; d = json.load(open("$(FLOW_ROOT)/$(FLOW_DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
+FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/$(FLOW_DESIGN_JSON) $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL)) \
+	$(FLOW_ROOT)/constraints/tbs_func.sdc $(filter-out $(FLOW_ROOT)/flow/config.mk,$(FLOW_ROOT)/$(FLOW_CONFIG))
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.toml floorplan.py make_tracks.tcl \
 	fastroute.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) $(wildcard $(FLOW_ROOT)/flow/dft/*.tcl)
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/place_captures.tcl \

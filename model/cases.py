@@ -6,6 +6,7 @@ import sys
 from model import stimulus as st
 from model.stimulus import (Builder, Geometry, apply_word, channel_address, commit_word, history_word,
                             read_word, shape_words, write_word)
+from model import tbs_model as model
 from model.tbs_model import TAPS_DEFAULT, Op, Simulation, simulate
 
 RUNS = {}
@@ -907,8 +908,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--taps", type=int, default=TAPS_DEFAULT)
+    parser.add_argument("--release", choices=sorted(model.LATENCY_BY_RELEASE), default="1.0")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args(argv)
+    model.use_release(args.release)
 
     names = args.runs or list(RUNS)
     total = [0, 0, 0]

@@ -14,6 +14,13 @@ Settings = namedtuple("Settings", "enable threshold gap k coeffs")
 # REPORT KINDS, IN LANE PRIORITY ORDER
 POSITION, SPEED, LPOS, FRAME_ERROR = 0, 1, 2, 3
 LATENCY = {POSITION: 19, SPEED: 28, LPOS: 29}
+# Release 1.1 writes the divider's corrected result straight into the lane.
+LATENCY_BY_RELEASE = {"1.0": {POSITION: 19, SPEED: 28, LPOS: 29},
+                      "1.1": {POSITION: 18, SPEED: 27, LPOS: 29}}
+
+
+def use_release(release):
+    LATENCY.update(LATENCY_BY_RELEASE[release])
 LATENCY_ERROR = {arith.CAUSE_BURST: 8, arith.CAUSE_IDLE: 4}
 
 # TIMING BOUNDS OF THE FABRIC SIDE

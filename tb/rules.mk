@@ -3,7 +3,7 @@ BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/tbs_tb
 BENCH_CPUS ?=
 BENCH_PIN := $(if $(BENCH_CPUS),taskset -c $(BENCH_CPUS))
-BENCH_JSON := python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+BENCH_JSON := python3 -c 'import json, sys; d = json.load(open("$(FLOW_DESIGN_JSON)")); print(*eval(sys.argv[1]), sep="\n")'
 
 BENCH_RTL = $(shell $(BENCH_JSON) 'd["files"]')
 BENCH_SOURCES = $(shell $(BENCH_JSON) 'd["bench"]["files"]')
@@ -17,7 +17,7 @@ BENCH_SRAM_MODELS := \
 
 .PHONY: bench bench-one
 
-$(BENCH_BIN): design.json $(BENCH_RTL) $(BENCH_SOURCES) tb/sg13g2_slgcp_1.v
+$(BENCH_BIN): $(FLOW_DESIGN_JSON) $(BENCH_RTL) $(BENCH_SOURCES) tb/sg13g2_slgcp_1.v
 	@test -n "$(strip $(BENCH_RTL))" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(BENCH_DIR)
 	$(BENCH_PIN) verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
