@@ -18,9 +18,10 @@ export OR_SEED = 7
 
 # CONSTRAINTS
 
-# The flow reads the functional SDC with scan_enable and test_mode free, so that
-# repair sees the shift paths too. POST_CTS_TCL sources it again by this name,
-# since SDC_FILE is unset by then.
+# The flow reads the functional SDC with scan_enable free, so that repair sees
+# the shift paths too. test_mode stays at 0 there as in every view.
+# POST_CTS_TCL sources the SDC again by this name, since SDC_FILE is unset by
+# then.
 export SDC_FILE = $(TBS_ROOT)/constraints/tbs_func.sdc
 export TBS_FLOW_SDC = $(SDC_FILE)
 export TBS_SCAN_FREE = 1
