@@ -55,7 +55,7 @@ formal:
 	$(CHECK_PIN) tests/formal/run.sh
 
 four-state:
-	$(CHECK_PIN) tests/fourstate/run.sh
+	$(CHECK_PIN) tests/fourstate/run.sh $(FLOW_DESIGN_JSON)
 
 interp:
 	$(CHECK_PIN) tests/interp/run.sh
