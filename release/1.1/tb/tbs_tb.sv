@@ -127,6 +127,14 @@ module tbs_tb;
   logic [31:0] sample_count [4];
   bit          sample_count_seen [4];
 
+  // DIRECTED CHECKS
+  // Once the replayed words are matched, the replay drivers stand down and the
+  // run's own checks drive the ports. Words taken then are queued here.
+  bit          directed = 0;
+  bit          directed_accepted = 0;
+  logic [63:0] directed_words [$];
+  realtime     fabric_rise_time = 0;
+
   // ENDING
 
   task automatic fail(input string reason);
@@ -190,6 +198,11 @@ module tbs_tb;
       $display("FIGURE samples_per_cycle %0.4f", samples_per_cycle);
     end
 
+    directed = 1'b1;
+  endtask
+
+  task automatic pass_run();
+    if (finished) return;
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -406,7 +419,7 @@ module tbs_tb;
   end
 
   always @(negedge clk_servo) begin
-    if (timeline_started && !finished) drive_servo();
+    if (timeline_started && !finished && !directed) drive_servo();
   end
 
   // Line k is driven between edges k and k + 1, reset pins included.
@@ -474,7 +487,7 @@ module tbs_tb;
   // FABRIC SIDE
 
   always @(negedge clk_fabric) begin
-    if (timeline_started && !finished) begin
+    if (timeline_started && !finished && !directed) begin
       drive_ready();
       drive_fabric();
       watch_run();
@@ -675,13 +688,20 @@ module tbs_tb;
 
   always @(posedge clk_fabric) begin
     fabric_edge = fabric_edge + 1;
+    fabric_rise_time = $realtime;
     if (timeline_started && !finished) begin
       check_rules(fabric_edge);
-      if (!finished && fab_in_valid && fab_in_ready) begin
-        accepted = 1'b1;
-        note_request(fab_in_data);
+      if (directed) begin
+        if (fab_in_valid && fab_in_ready) directed_accepted = 1'b1;
+        if (fab_out_valid && fab_out_ready) directed_words.push_back(fab_out_data);
       end
-      if (!finished && fab_out_valid && fab_out_ready) take_word(fab_out_data);
+      else begin
+        if (!finished && fab_in_valid && fab_in_ready) begin
+          accepted = 1'b1;
+          note_request(fab_in_data);
+        end
+        if (!finished && fab_out_valid && fab_out_ready) take_word(fab_out_data);
+      end
     end
     prev_out_valid = fab_out_valid;
     prev_out_ready = fab_out_ready;
@@ -776,6 +796,263 @@ module tbs_tb;
       sample_count[channel] = word[31:0];
       sample_count_seen[channel] = 1'b1;
     end
+  endtask
+
+  // DIRECTED SEQUENCES
+
+  localparam int ANSWER_LIMIT = 2000;             // fabric cycles to wait for a word
+  localparam int QUIET_CYCLES = 100;
+  localparam realtime PULSE_WIDTH = 2.4;
+  localparam realtime FALL_TO_FABRIC = 6.8;
+  localparam logic [31:0] ID_VALUE = 32'h54425331;
+  localparam logic [15:0] STATUS0 = 16'h0120;      // STATUS of channel 0
+
+  initial begin : run_checks
+    wait (directed);
+    if (test_name == "reset_servo") begin
+      held_words_over_servo_reset();
+      read_around_servo_pulse(1'b0);
+      read_around_servo_pulse(1'b1);
+    end
+    else if (test_name == "registers") begin
+      reject_then_clear_checks();
+    end
+    pass_run();
+  end
+
+  // PACKETS
+
+  function automatic logic [63:0] write_packet(input logic [15:0] address, input logic [31:0] data);
+    return {8'h81, 8'h00, address, data};
+  endfunction
+
+  function automatic logic [63:0] read_packet(input logic [15:0] address);
+    return {8'h82, 8'h00, address, 32'd0};
+  endfunction
+
+  function automatic logic [63:0] history_packet(input logic [1:0] channel, input logic [7:0] start,
+                                                 input logic [8:0] count);
+    return {8'h84, 8'h00, 6'd0, channel, start, 7'd0, count, 16'd0};
+  endfunction
+
+  function automatic logic [63:0] apply_packet(input logic [1:0] channel, input logic [7:0] shape);
+    return {8'h85, 8'h00, 6'd0, channel, shape, 32'd0};
+  endfunction
+
+  function automatic logic [63:0] commit_packet(input logic [1:0] channel, input logic [23:0] index);
+    return {8'h86, 8'h00, 6'd0, channel, 16'd0, index};
+  endfunction
+
+  // PORT ACCESS
+  // Inputs change at falling clk_fabric edges, and the rising-edge block above
+  // records what was accepted and taken.
+
+  task automatic present_word(input logic [63:0] word);
+    fab_in_data = word;
+    fab_in_valid = 1'b1;
+    directed_accepted = 1'b0;
+  endtask
+
+  task automatic await_accept(input string what);
+    int cycles;
+    cycles = 0;
+    while (!directed_accepted) begin
+      @(negedge clk_fabric);
+      cycles++;
+      if (cycles > ANSWER_LIMIT) begin
+        fail($sformatf("%s: word not accepted in %0d fabric cycles", what, ANSWER_LIMIT));
+        return;
+      end
+    end
+    fab_in_valid = 1'b0;
+  endtask
+
+  task automatic send_word(input logic [63:0] word, input string what);
+    @(negedge clk_fabric);
+    present_word(word);
+    await_accept(what);
+  endtask
+
+  task automatic await_word(output logic [63:0] word, input string what);
+    int cycles;
+    cycles = 0;
+    word = '0;
+    while (directed_words.size() == 0) begin
+      @(negedge clk_fabric);
+      cycles++;
+      if (cycles > ANSWER_LIMIT) begin
+        fail($sformatf("%s: no word in %0d fabric cycles", what, ANSWER_LIMIT));
+        return;
+      end
+    end
+    word = directed_words.pop_front();
+  endtask
+
+  task automatic expect_word(input logic [63:0] expected, input string what);
+    logic [63:0] word;
+    await_word(word, what);
+    if (!finished && word !== expected)
+      fail($sformatf("%s: got %016h, expected %016h", what, word, expected));
+  endtask
+
+  task automatic expect_records(input logic [1:0] channel, input int count, input string what);
+    logic [63:0] word;
+    for (int slot = 0; slot < count && !finished; slot++) begin
+      await_word(word, what);
+      if (!finished && word[63:50] !== {4'b0001, channel, 8'(slot)})
+        fail($sformatf("%s: got %016h, expected the record of channel %0d slot %0d", what, word,
+                       channel, slot));
+    end
+  endtask
+
+  task automatic expect_quiet(input string what);
+    repeat (QUIET_CYCLES) @(negedge clk_fabric);
+    if (!finished && directed_words.size() != 0)
+      fail($sformatf("%s: unexpected word %016h", what, directed_words[0]));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, input logic [31:0] expected,
+                               input string what);
+    send_word(read_packet(address), what);
+    expect_word({16'd0, address, expected}, what);
+  endtask
+
+  // READ AROUND A SERVO PULSE
+  // The pin falls a third of a servo period after a servo edge, at the phase
+  // where the next fabric edge comes 6.8 ns after the fall, and rises 2.4 ns
+  // later. The servo domain then enters reset at its second edge after the
+  // fall and leaves it at the third, and fab_in_ready is still high at the
+  // first two fabric edges after the entry. Other servo periods may never
+  // meet that phase, so the search takes the next edge after 1000 tries.
+  task automatic read_around_servo_pulse(input bit after_release);
+    string   what;
+    realtime edge_time;
+    realtime phase;
+    realtime target;
+    realtime entry_time;
+    realtime release_time;
+    int      searched;
+
+    what = after_release ? "ID read offered just after a servo pulse"
+                         : "ID read taken inside a servo pulse";
+    @(negedge clk_fabric);
+    fab_out_ready = 1'b1;
+
+    // servo edge at the phase, which moves in 20 ps steps at 7.14 ns
+    target = 2.0 * FABRIC_HALF - servo_period / 3.0 - FALL_TO_FABRIC;
+    searched = 0;
+    forever begin
+      @(posedge clk_servo);
+      edge_time = $realtime;
+      phase = edge_time - fabric_rise_time;
+      if (searched == 1000 || (phase > target - 0.011 && phase < target + 0.011)) break;
+      searched++;
+    end
+
+    // pulse
+    #(servo_period / 3.0);
+    rst_servo_n = 1'b0;
+    #(PULSE_WIDTH);
+    rst_servo_n = 1'b1;
+    entry_time = edge_time + 2.0 * servo_period;
+    release_time = edge_time + 3.0 * servo_period;
+
+    // read for the first fabric edge after the entry, or in the first cycle after the release edge
+    forever begin
+      @(negedge clk_fabric);
+      if (after_release ? $realtime - FABRIC_HALF > release_time
+                        : $realtime + FABRIC_HALF > entry_time) break;
+    end
+    present_word(read_packet(16'h0000));
+    await_accept(what);
+    expect_word({32'd0, ID_VALUE}, what);
+    expect_quiet(what);
+  endtask
+
+  // WORDS HELD OVER A SERVO RESET
+  // A 256-record history read under a stall fills fab_out, the skid register
+  // and the response lane. After the reset only the word in fab_out may leave.
+  task automatic held_words_over_servo_reset();
+    string       what;
+    logic [63:0] held;
+
+    what = "words held over a servo reset";
+    @(negedge clk_fabric);
+    fab_out_ready = 1'b0;
+    send_word(history_packet(2'd0, 8'd0, 9'd256), what);
+    repeat (100) @(negedge clk_fabric);
+    held = fab_out_data;
+    if (!fab_out_valid || held[63:50] !== {4'b0001, 2'd0, 8'd0}) begin
+      fail($sformatf("%s: fab_out holds %016h (valid %0d), not the first record", what, held,
+                     fab_out_valid));
+      return;
+    end
+
+    // reset for 20 servo cycles, ready after the release edge
+    @(negedge clk_servo);
+    rst_servo_n = 1'b0;
+    repeat (20) @(negedge clk_servo);
+    rst_servo_n = 1'b1;
+    repeat (3) @(posedge clk_servo);
+    @(negedge clk_fabric);
+    fab_out_ready = 1'b1;
+    expect_word(held, what);
+    expect_quiet(what);
+
+    // traffic after it
+    read_register(16'h0000, ID_VALUE, "ID read after a servo reset");
+    send_word(history_packet(2'd1, 8'd0, 9'd4), "history read after a servo reset");
+    for (int slot = 0; slot < 4 && !finished; slot++)
+      expect_word({4'b0001, 2'd1, 8'(slot), 1'b1, 1'b0, 48'd0}, "history read after a servo reset");
+    expect_quiet("traffic after a servo reset");
+  endtask
+
+  // REJECT CLEARED BY THE NEXT PACKET
+  // Channel 0 has a commit pending for a sample 4,000 ahead, and no samples
+  // come, so every apply-shape and commit for it is rejected. A 64-record
+  // history read under a stall holds the decoder while the rejected packet
+  // and a write of 0x4 to STATUS queue behind it, so the decoder handles the
+  // two in consecutive cycles once the stall ends.
+  task automatic reject_then_clear(input logic [63:0] packet, input string what);
+    // packet alone
+    send_word(packet, what);
+    read_register(STATUS0, 32'h5, {what, ", STATUS"});
+    send_word(write_packet(STATUS0, 32'h4), what);
+    read_register(STATUS0, 32'h1, {what, ", STATUS after the clear"});
+
+    // packet and clear back to back
+    @(negedge clk_fabric);
+    fab_out_ready = 1'b0;
+    send_word(history_packet(2'd0, 8'd0, 9'd64), what);
+    send_word(packet, what);
+    send_word(write_packet(STATUS0, 32'h4), what);
+    repeat (20) @(negedge clk_fabric);
+    fab_out_ready = 1'b1;
+    expect_records(2'd0, 64, what);
+    read_register(STATUS0, 32'h1, {what, " cleared by the next packet, STATUS"});
+  endtask
+
+  task automatic reject_then_clear_checks();
+    logic [63:0] word;
+    logic [23:0] next_index;
+
+    @(negedge clk_fabric);
+    fab_out_ready = 1'b1;
+    send_word(read_packet(16'h0121), "SAMPLE_COUNT of channel 0");
+    await_word(word, "SAMPLE_COUNT of channel 0");
+    if (!finished && word[63:32] !== 32'h0000_0121)
+      fail($sformatf("SAMPLE_COUNT of channel 0: got %016h", word));
+    next_index = word[23:0];
+
+    // commit pending
+    send_word(write_packet(16'h0100, 32'h1), "enable of channel 0");
+    send_word(commit_packet(2'd0, next_index + 24'd4000), "commit of channel 0");
+    send_word(write_packet(STATUS0, 32'h1e), "STATUS clear");
+    read_register(STATUS0, 32'h1, "STATUS with a commit pending");
+
+    reject_then_clear(apply_packet(2'd0, 8'd0), "rejected apply-shape");
+    reject_then_clear(commit_packet(2'd0, next_index), "rejected commit");
+    expect_quiet("reject checks");
   endtask
 
 endmodule
