@@ -12,11 +12,13 @@ FLOW_DESIGN_JSON := design.json
 FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/tbs.toml
 CASES_DIR := tests/cases
+STAGE_TABLE := flow/stages.txt
 else ifeq ($(RELEASE),1.1)
 FLOW_DESIGN_JSON := release/1.1/design.json
 FLOW_CONFIG := release/1.1/config.mk
 SIGNOFF_CONFIG := signoff/tbs-1.1.toml
 CASES_DIR := tests/cases-1.1
+STAGE_TABLE := release/1.1/stages.txt
 else
 $(error RELEASE must be 1.0 or 1.1)
 endif
@@ -88,7 +90,7 @@ signoff: final
 
 final-checks: final
 	status=0; \
-	python3 scripts/checks/stage_balance.py $(FINAL_REPORT) || status=1; \
+	python3 scripts/checks/stage_balance.py $(FINAL_REPORT) --table $(STAGE_TABLE) || status=1; \
 	python3 scripts/checks/floorplan.py $(FINAL_ODB) --chains $(SCAN_CHAINS) --final || status=1; \
 	python3 scripts/checks/fanout.py $(FINAL_ODB) || status=1; \
 	scripts/checks/scan_shift.sh $(FINAL_ODB) $(SCAN_CHAINS) || status=1; \

@@ -1,6 +1,7 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DESIGN_JSON ?= design.json
 FLOW_CONFIG ?= flow/config.mk
+STAGE_TABLE ?= flow/stages.txt
 FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tbs/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tbs/base
@@ -92,8 +93,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 
 # Each stage's own report: slack by clock and by pipeline stage, area and the
 # density of each arm, as FIGURE lines.
-$(FLOW_REPORTS)/%_tbs.rpt: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/corner_rc.tcl
-	TBS_STAGE=$* $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$*_report_tbs
+$(FLOW_REPORTS)/%_tbs.rpt: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/corner_rc.tcl \
+		$(FLOW_ROOT)/$(STAGE_TABLE)
+	TBS_STAGE_TABLE=$(FLOW_ROOT)/$(STAGE_TABLE) TBS_STAGE=$* $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$*_report_tbs
 
 .PHONY: place
 place: $(FLOW_REPORTS)/3_place_tbs.rpt

@@ -27,6 +27,12 @@ proc figure {name value} {
   puts $report "FIGURE $name $value"
 }
 
+proc warning {text} {
+  global report
+  puts "WARNING TBS: $text"
+  puts $report "WARNING TBS: $text"
+}
+
 proc path_slacks {args} {
   set slacks {}
   foreach path [find_timing_paths {*}$args] {
@@ -59,22 +65,73 @@ figure max_delay_wns_ns [format %.3f [lindex [lsort -real $bounded] 0]]
 # SLACK BY PIPELINE STAGE
 
 # Position-pipeline registers carry their stage in the name (s<N>_), so the
-# endpoints are grouped by that prefix wherever the register sits.
+# endpoints are grouped by that prefix wherever the register sits. Registers
+# that keep names of their own are placed by the release's stage table, which
+# also lists the stages that must have a figure.
+set table_file [expr {[info exists ::env(TBS_STAGE_TABLE)] ? $::env(TBS_STAGE_TABLE) : "$::env(TBS_FLOW)/stages.txt"}]
+set table_handle [open $table_file]
+set expected {}
+set table {}
+foreach line [split [read $table_handle] \n] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line eq ""} continue
+  if {[lindex $line 0] eq "stages"} {
+    set expected [lrange $line 1 end]
+  } else {
+    lappend table {*}$line
+  }
+}
+close $table_handle
+
+# The table matches a base name, without escapes, bit indices, the synthesis
+# suffix ($_DFF_PN0_) or a clone number. Channel registers that neither rule
+# places are listed for review.
 set stages {}
+set matched {}
+set unplaced {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   if {[regexp {(?:^|[./])s([0-9]+)_[^./]*$} $name -> stage]} {
     dict lappend stages $stage $cell
+    continue
+  }
+  set base [regsub {(\$|_clone).*$} [regsub -all {\[[0-9]+\]} [string map {\\ {}} $name] {}] {}]
+  set stage ""
+  foreach {pattern entry} $table {
+    if {[string match $pattern $base]} {
+      set stage $entry
+      dict incr matched $pattern
+      break
+    }
+  }
+  if {$stage eq "" && [regsub {^u_channel[0-9]+[.]} $base {u_channel*.} base]} {
+    dict incr unplaced $base
+  } elseif {$stage ne "" && $stage ne "-"} {
+    dict lappend stages $stage $cell
   }
 }
-foreach stage [lsort -integer [dict keys $stages]] {
-  set cells [dict get $stages $stage]
-  # Only the data paths of the servo clock count, not the reset recovery checks.
-  set slack [path_slacks -to $cells -path_group clk_servo -path_delay max -scenes slow -group_path_count 1]
-  figure stage_s${stage}_setup_wns_ns "[format %.3f [lindex $slack 0]] ([llength $cells] registers)"
+
+foreach stage [lsort -integer -unique [concat $expected [dict keys $stages]]] {
+  set cells {}
+  set value none
+  if {[dict exists $stages $stage]} {
+    set cells [dict get $stages $stage]
+    # Only the data paths of the servo clock count, not the reset recovery checks.
+    set slack [path_slacks -to $cells -path_group clk_servo -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $slack]} {
+      set value [format %.3f [lindex $slack 0]]
+    }
+  }
+  figure stage_s${stage}_setup_wns_ns "$value ([llength $cells] registers)"
 }
-if {![dict size $stages]} {
-  puts "WARNING TBS: no register carries a stage prefix s<N>_"
+
+dict for {base count} $unplaced {
+  warning "$base ($count registers) has no stage prefix and no entry in $table_file"
+}
+foreach {pattern entry} $table {
+  if {![dict exists $matched $pattern]} {
+    warning "stage table entry $pattern matches no register"
+  }
 }
 
 # SRAM CLOCKS

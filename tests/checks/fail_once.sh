@@ -9,8 +9,9 @@
 # TopMetal2, and a chain file that gives chain 0 one flop more than it has,
 # which the scan shift simulation must reject. A missing database and a
 # missing chain file must fail as well. The stage-balance check gets a report
-# with a 0.9 ns spread, one with an unparsed line and none at all, and the
-# hand-off LEF writer an abstract with a pin in the notch.
+# with a 0.9 ns spread, one with an unparsed line, one without the lane stage,
+# one whose lane stage has no registers and none at all, and the hand-off LEF
+# writer an abstract with a pin in the notch.
 # Run from the repository root: tests/checks/fail_once.sh [DATABASE [CHAINS]]
 set -u
 
@@ -66,11 +67,26 @@ expect_fail clones_merged fanout "$out/base_fanout.log" python3 scripts/checks/f
 expect_fail no_database_fanout fanout /dev/null python3 scripts/checks/fanout.py "$out/missing.odb"
 
 # STAGE BALANCE
-printf 'FIGURE stage_s1_setup_wns_ns -0.500 (10 registers)\nFIGURE stage_s2_setup_wns_ns 0.400 (10 registers)\n' > "$out/spread.rpt"
-expect_fail stage_spread stage_balance /dev/null python3 scripts/checks/stage_balance.py "$out/spread.rpt"
+# The reports hold every stage of release 1.1's table, the lane stage last.
+stage_table=release/1.1/stages.txt
+stage_list=$(awk '$1 == "stages" { sub(/#.*/, ""); $1 = ""; print }' "$stage_table")
+stage_report() {
+  for stage in $stage_list; do
+    printf 'FIGURE stage_s%s_setup_wns_ns %s (10 registers)\n' "$stage" "$1"
+  done
+}
+stage_report 0.100 > "$out/balanced.rpt"
+python3 scripts/checks/stage_balance.py "$out/balanced.rpt" --table "$stage_table" > "$out/base_stage_balance.log" 2>&1
+stage_balance="python3 scripts/checks/stage_balance.py --table $stage_table"
+stage_report 0.400 | sed 's/^\(FIGURE stage_s1_setup_wns_ns\) 0.400/\1 -0.500/' > "$out/spread.rpt"
+expect_fail stage_spread stage_balance "$out/base_stage_balance.log" $stage_balance "$out/spread.rpt"
 printf 'FIGURE stage_s1_setup_wns_ns -0.500\nFIGURE stage_s2_setup_wns_ns -0.400 (10 registers)\n' > "$out/unparsed.rpt"
-expect_fail stage_unparsed stage_balance /dev/null python3 scripts/checks/stage_balance.py "$out/unparsed.rpt"
-expect_fail no_stage_report stage_balance /dev/null python3 scripts/checks/stage_balance.py "$out/missing.rpt"
+expect_fail stage_unparsed stage_balance /dev/null $stage_balance "$out/unparsed.rpt"
+sed '$d' "$out/balanced.rpt" > "$out/no_lane_stage.rpt"
+expect_fail stage_missing stage_balance "$out/base_stage_balance.log" $stage_balance "$out/no_lane_stage.rpt"
+sed '$s/ 0.100 (10 registers)$/ none (0 registers)/' "$out/balanced.rpt" > "$out/empty_lane_stage.rpt"
+expect_fail stage_empty stage_balance "$out/base_stage_balance.log" $stage_balance "$out/empty_lane_stage.rpt"
+expect_fail no_stage_report stage_balance /dev/null $stage_balance "$out/missing.rpt"
 
 # HAND-OFF LEF
 printf 'UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 2000000 0 ) ( 2000000 1000000 ) ( 1000000 1000000 ) ( 1000000 2000000 ) ( 0 2000000 ) ;\n' > "$out/l_die.def"
