@@ -323,3 +323,90 @@ and four-state checks and the interpolation check pass on it.
        grouped 11 registers in s8 before the ports were renamed and 93 after.
      - stage report (register count of each stage)
 
+
+Review of release 1.1
+---------------------
+
+Release 1.0 was found to lose or repeat words at its ports around a servo
+reset, to set a reject flag out of packet order, and to leave registers out of
+the stage-balance check. Release 1.1 mends these in the RTL of
+``release/1.1/rtl`` and keeps release 1.0's files as they are. Its changes to
+the crossings and to the end of the pipeline were worked through the cases
+below against the model and the bench. The times are from simulation at the
+rated clocks, counted from the fall of the reset pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A 2.4 ns pulse on ``rst_servo_n`` puts the servo domain in reset from
+       +11.9 to +19.1 ns. ``fab_in_ready`` stays high at the ``clk_fabric``
+       edges of +16.8, +26.8 and +36.8 ns, because the fabric side learns of
+       the reset through two synchronizer stages. An ID read accepted at any
+       of them went into the inbound FIFO, and the restart's clear discarded
+       it, so it was never answered.
+     - high
+     - A ready register cannot fall earlier, so the accepted words are kept.
+       The inbound FIFO is cleared only by a restart that a fabric reset
+       starts (a discard flag crosses beside ``fabric_halt``), and the decoder
+       takes the kept words up when the servo side runs again.
+     - ``reset_servo`` (an ID read accepted inside the pulse's reset and one
+       offered in the first fabric cycle after its release)
+   * - U2
+     - ``fab_out_ready`` low, a history read under way, then a servo reset of
+       20 cycles. The word in the outbound arbiter's skid register had left
+       its lane, so neither the halt nor the clear of the lanes reached it,
+       and it left after the word in ``fab_out``.
+     - high
+     - The arbiter drops the skid word while the fabric side is halted. The
+       interface note says which words can still leave after a servo reset
+       begins.
+     - ``reset_servo`` (one word only from before the reset, then normal
+       traffic)
+   * - U3
+     - A rejected apply shape and a STATUS write of 0x4 reach the decoder in
+       consecutive cycles. The reject was registered one edge late and met
+       the clear at the same edge, where the event wins, so STATUS read 0x05.
+     - medium
+     - The reject is raised in the cycle in which its packet is handled, like
+       a register write. The unknown and truncated counters keep their
+       registered events, because no write clears them and a read answers
+       three edges after its packet at the earliest.
+     - ``registers`` (a rejected apply shape and a rejected commit, each
+       followed at once by the clear)
+   * - U4
+     - The stage report grouped registers by the ``s<N>_`` prefix alone, so
+       the lane's storage and write pointer, written by the last edge of the
+       pipeline, and the framer's state had no figure, and a missing stage
+       passed.
+     - medium
+     - A table in the stage report assigns each register without a prefix to
+       the stage that writes it, and the check fails on any stage of the table
+       without a figure. The divider's corrected word goes straight into the
+       lane at edge 18 (the latency falls from 19 to 18), so the correction
+       and the lane write share one full stage.
+     - stage-balance check on the routed database; the check's own failure
+       on a report without a stage
+   * - U5
+     - A servo reset between the header and the payload words of a shape
+       load. The payload words are now kept in the inbound FIFO, and the
+       restarted decoder meets them with no header.
+     - low
+     - The decoder drops a payload word without a header and counts it as
+       unknown, so no shape is written. This follows from the decoder's
+       payload rule, which ``registers`` covers for malformed packets; no
+       bench run resets the servo side inside a shape load.
+     - reading of the decoder; ``registers`` (stray payload words)
+   * - U6
+     - The size limit was twice the planned size, so a netlist of double the
+       planned cells passed.
+     - low
+     - The limits give the planned size, 64,000 cells, and sign-off allows
+       1.5 times it.
+     - sign-off size check

@@ -69,19 +69,35 @@ sequencer. It does not change any register, counter or SRAM.
 
 A reset of either domain stops both halves of every crossing FIFO before either
 pointer is cleared, and the crossings restart only after both sides have cleared
-(four single-bit handshakes through two-flop synchronizers). Every word waiting
-in the inbound FIFO or in any of the five outbound lanes is then discarded.
+(single-bit handshakes through two-flop synchronizers). Every word waiting in
+any of the five outbound lanes is then discarded. The words in the inbound FIFO
+are discarded only when a fabric reset starts the restart. After a servo reset
+alone the inbound FIFO keeps every word that it has accepted, and the decoder
+takes them up in order once the servo side runs again. A packet that the decoder
+had begun when the servo reset came is lost, and a payload word of it that is
+still waiting is counted as unknown.
 
 ``fab_in_ready`` is driven by a ``clk_fabric`` register. It is low while the
 fabric domain is in reset, from the third ``clk_fabric`` edge after the servo
 domain enters reset, while the crossings restart, and while the inbound FIFO is
 full. It rises at most 16 ``clk_fabric`` cycles after the later of the two
 release edges. After each accepted word ``fab_in_ready`` is low for one cycle,
-so the inbound link takes at most one word every two ``clk_fabric`` cycles. A
-word offered in the first cycle after a reset ends therefore
-waits for ``fab_in_ready`` and is then handled normally, and a register read
-sent that way returns the register's reset value. No transfer is ever accepted
-while the logic behind the port is in reset.
+so the inbound link takes at most one word every two ``clk_fabric`` cycles. The
+port's own logic, the write side of the inbound FIFO, is never in reset when it
+accepts a word. A word accepted in the edges before ``fab_in_ready`` falls, while
+the servo side may already be in reset, waits in the inbound FIFO and is handled
+when the servo side runs again. A word offered in the first cycle after a reset
+ends waits for ``fab_in_ready`` and is then handled normally, and a register
+read sent that way returns the register's value after that reset, which after
+a fabric reset alone is the value that it held.
+
+A servo reset also ends the outbound traffic from before it. A report due at
+the edge at which the servo domain enters reset is still written into its lane,
+and the fabric side pops the lanes until it has seen the halt, two or three
+``clk_fabric`` edges later. A popped word that reaches the ``fab_out`` register
+in that time leaves normally. Every other word from before the reset, in a lane
+or in the outbound arbiter's holding register, is discarded. A word already in
+the ``fab_out`` register stays there until it is taken.
 
 Reports that the servo side produces while the crossings are stopped are dropped
 and counted in the channel's drop counter. Words that were already in a lane are
@@ -372,18 +388,20 @@ register:
 ============== ============================================== =======
 Report         Trigger sample                                 Edges
 ============== ============================================== =======
-position       confirming sample of stripe C3                 19
-speed          confirming sample of stripe C3                 28
+position       confirming sample of stripe C3                 18
+speed          confirming sample of stripe C3                 27
 LPOS           confirming sample of stripe C3                 29
 frame error    confirming sample of the peak (burst count),   8
                the 65536th idle sample (idle timeout)         4
 ============== ============================================== =======
 
-Only one word enters a lane per edge. If two are due at the same edge, the order
-of priority is position, speed, LPOS, frame error, and the others wait one edge
-each in a holding register of their own kind. A word whose holding register is
-still full is dropped and counted. Position words never wait, so the latency of
-the position word is exactly 19 cycles whatever the traffic. When the lane is
+Only one word enters a lane per edge. Position and speed words are due at
+different edges and never wait, so the latency of the position word is exactly
+18 cycles whatever the traffic. If words are due at the same edge, the order of
+priority is position or speed, LPOS, frame error, and the others wait in a
+holding register of their own kind and enter at a later edge by the same
+priority, so a held word can wait more than one edge. A new word whose holding
+register is still full is dropped and counted. When the lane is
 full, the word is dropped, the drop counter counts it and the sticky overflow
 flag is set. Every dropped report, for a full lane, a full holding register or
 a stopped crossing, counts and sets the flag alike.
@@ -434,7 +452,10 @@ Offset Name                Access Reset Content
 
 Coefficient registers of taps at or above ``TAPS`` read as zero and ignore
 writes. A write to a shadow register while the channel's pending bit is set is
-rejected. Live registers may change between the packet's arrival and the
+rejected. A flag that a packet sets (a rejected write, apply shape or commit)
+is set before the next packet is handled, so a write 1 to clear in the next
+packet clears it. A status event and a clear of its flag in the same cycle
+leave the flag set. Live registers may change between the packet's arrival and the
 response, so a read returns a value from that interval.
 
 Requests that meet

@@ -151,11 +151,10 @@ Edge  Stage                                                     Registers
 8     bits 30:13 of the sums, leading zeros of AC               ``s8_``
 9     AC and D shifted, dividend loaded as a carry-save pair    ``s9_``
 10-17 ratio divider, two SRT digits a step, 8 steps             ``s9_``
-18    quotient corrected, position word saturated               ``s18_``
-19    position word into the report lane                        lane
+18    quotient corrected and saturated into the report lane     lane
 ===== ========================================================= =====================
 
-The latency is 19 cycles, 5 under the target. The speed word follows at 28
+The latency is 18 cycles, 6 under the target. The speed word follows at 27
 and the LPOS word at 29. Sums after the filter are kept to carry chains of 13
 bits at most, because synthesis maps every adder that is off its own critical
 path as a ripple chain, which placement then stretches. Where a stage needs a
@@ -163,7 +162,10 @@ wider sum (the 22-bit differences of the fraction rows and bits 30:13 of the
 frame sums), the upper part is formed for both carries and picked by the lower
 part's carry out. Wider carries are formed only for comparisons: the peak test
 at edge 2, the gap and fraction compares at edge 6, the speed overflow test at
-edge 9 and the sign of the last residual at edge 18. The filter stage cannot be
+edge 9 and the sign of the last residual at edge 18. Both corrected words (from Q and from
+Q - 1) are formed beside that carry, and its sign picks one in the report
+writer's last multiplexer, so the correction and the lane write share one
+stage and no stage after the divider is left light. The filter stage cannot be
 split, because the transposed loop closes one product and one add per cycle.
 Its depth (three Booth-selected multiples and the partial sum through two
 carry-save levels into an 18-bit add) sets the cut. The stage-balance target
@@ -172,8 +174,10 @@ stage's setup slack in the routed database.
 
 Stage registers carry their stage's prefix, also where they drive a unit's
 port, because synthesis names a register after a wire that it drives and the
-stage report groups registers by that name. The framer's state and the
-filter's output history keep names of their own.
+stage report groups registers by that name. The registers that keep names of
+their own (the lane's storage and write pointer, the framer's state) are
+assigned to the stage that writes them by a table in the stage report, and
+the stage-balance check fails when any stage of the table has no figure.
 
 Memories
 --------
@@ -362,6 +366,7 @@ shape SRAMs serve the filter.
 
 The planned size is therefore the synthesized netlist at ``TAPS = 9``, about
 64,000 cells without the buffers and tie cells that synthesis adds (63,971 in
-the netlist of the third pipeline cut). The size bound of sign-off
-(``cells = 128000``) is twice the planned size. Scan, the clock trees and
-timing repair bring the placed design to about 82,000 cells.
+the netlist of the third pipeline cut). The limits give that planned size
+(``cells = 64000``), and sign-off's size check allows 1.5 times it, 96,000
+logic cells. Scan, the clock trees and timing repair bring the placed design to
+about 83,000 cells.
