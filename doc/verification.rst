@@ -12,6 +12,51 @@ data it checks the port rules of the specification on every clock edge.
 The same bench serves every run. A run is selected with ``+test=NAME``, and the
 sign-off tool adds ``+period_ns`` (the ``clk_servo`` period) last.
 
+Release 1.1
+-----------
+
+Release 1.1 has a bench of its own, ``release/1.1/tb/tbs_tb.sv``, which
+replays the cases of ``tests/cases-1.1/`` (``make cases``, model run with
+``--release 1.1``). Those cases differ from release 1.0's only in the report
+latencies (position 18, speed 27). Everything below holds for both benches, and
+release 1.1's adds directed checks at the end of two runs. Once a run's replayed
+words are all matched, the replay drivers stop and the run's own sequence drives
+the ports, with the port rules and the watchdog still active:
+
+================ =========================================================================
+Run              Directed check, and what release 1.0 gave
+================ =========================================================================
+``reset_servo``  ``fab_out_ready`` held low over a 256-record history read, so that
+                 ``fab_out`` holds slot 0 and the lanes fill, then ``rst_servo_n`` low for
+                 20 servo cycles and ``fab_out_ready`` high after the release edge. Only the
+                 word that was in ``fab_out`` may leave, then an ID read and a 4-record
+                 history read must return exactly (1.0 also gave the skid register's
+                 record of slot 1).
+``reset_servo``  a 2.4 ns pulse on ``rst_servo_n`` that puts the servo domain in reset
+                 from +11.9 to +19.0 ns, with an ID read accepted at the fabric edge of
+                 +16.8 ns, and again with the read offered in the first fabric cycle after
+                 the release edge (accepted at +36.8 ns). Each read must be answered
+                 (1.0 gave no word in 2,000 fabric cycles).
+``registers``    channel 0 with a commit 4,000 samples ahead pending, then a rejected apply
+                 shape (and then a rejected commit) queued behind a 64-record history read,
+                 so that it reaches the decoder in the cycle before a STATUS write of 0x4.
+                 STATUS must then read 0x01 (1.0 gave 0x05).
+================ =========================================================================
+
+All twelve runs pass on release 1.1 with latency 18 in every run and 4.0
+samples per cycle in ``workload`` (``make bench``, about 5.5 s in all). The CI
+part of sign-off (``signoff run signoff/tbs-1.1.toml --only
+lock,design,bench,coverage,mutants``) on commit ce6a1db passed:
+
+================ ================================================================
+Check            Result
+================ ================================================================
+bench            16 of 16 items
+coverage         lines 100%, branches 99.6%
+mutants          28 of 30 over all modules, 20 of 20 in control logic; survivors
+                 4 and 6, the same two as on release 1.0 (see Survivors)
+================ ================================================================
+
 Bench structure
 ---------------
 
@@ -508,7 +553,9 @@ repeats them.
   inverters (``fanout.py``, at most 20), and shift a pattern through all eight
   chains of the scan-inserted netlist (``scan_shift.sh``). ``stage_balance.py``
   reads a stage report (``flow/stage_report.tcl``) and fails when the internal
-  stages of the position pipeline spread over more than 0.8 ns, and
+  stages of the position pipeline spread over more than 0.8 ns, or when a stage
+  of the release's stage table (``flow/stages.txt``, ``release/1.1/stages.txt``)
+  has no figure or no registers, and
   ``flow/handoff_lef.py`` refuses an abstract with any shape in the notch.
   ``tests/checks/fail_once.sh`` plants one fault per check in a copy of the
   placed database, or gives the check a bad report or abstract, and shows each

@@ -209,3 +209,15 @@ def test_greedy_check_fails_on_a_bad_list():
     with pytest.raises(SystemExit):
         check_greedy("bad", [(3, 5, 0), (0, 5, 0)], False)
     check_greedy("good", [(3, 5, 0), (0, 6, 0)], False)
+
+
+# RELEASES
+
+def test_release_latencies():
+    from model import tbs_model
+    try:
+        tbs_model.use_release("1.1")
+        assert tbs_model.LATENCY[POSITION] == 18 and tbs_model.LATENCY[SPEED] == 27
+    finally:
+        tbs_model.use_release("1.0")
+    assert tbs_model.LATENCY[POSITION] == 19 and tbs_model.LATENCY[SPEED] == 28

@@ -71,12 +71,6 @@ from = ["u_inbound.storage", "u_response_lane.storage", "u_channel*.u_lane.stora
 to = ["u_decoder.*", "u_arbiter.*"]
 reason = "FIFO words, read only from a slot that the synchronized write pointer shows written"
 
-[[crossing]]
-scheme = "other"
-from = ["u_channel3.u_lane.read_binary[1]$_SDFF_PP0__clone3", "u_inbound.storage[2][43]$_DFFE_PP_", "u_channel0.u_lane.read_binary[1]$_SDFF_PP0__clone4", "u_channel1.u_lane.read_binary[1]$_SDFF_PP0__clone4"]
-to = ["scan_out"]
-reason = "the fabric-clock registers that end chains 0, 1, 4 and 6 (build/dft/scan_chains.txt) drive scan_out, which is read by the tester in shift mode only, where both clock ports carry the one scan clock"
-
 [[allow]]
 what = "unread_input"
 names = ["fab_in_data[48]", "fab_in_data[49]", "fab_in_data[50]", "fab_in_data[51]", "fab_in_data[52]", "fab_in_data[53]", "fab_in_data[54]", "fab_in_data[55]"]
