@@ -37,8 +37,8 @@ reason = "scan chains and lockup latches are stitched after placement"
 scheme = "synchroniser"
 from = ["u_inbound.write_gray", "u_inbound.read_gray", "u_response_lane.write_gray", "u_response_lane.read_gray", "u_channel*.u_lane.write_gray", "u_channel*.u_lane.read_gray", "u_channel*.u_lane.write_binary", "u_channel*.u_lane.read_binary"]
 to = ["*.u_sync_write_ptr.stage*", "*.u_sync_read_ptr.stage*"]
-gated_by = ["u_crossing_ctrl.servo_clear*", "u_crossing_ctrl.fabric_clear*"]
-reason = "Gray pointers of the crossing FIFOs; synthesis merges the top bit of each binary count with the Gray count's, which is the same value"
+gated_by = ["u_crossing_ctrl.servo_clear*", "u_crossing_ctrl.fabric_clear*", "u_crossing_ctrl.fabric_discard*", "u_crossing_ctrl.u_sync_fabric_halt.stage2*"]
+reason = "Gray pointers of the crossing FIFOs; synthesis merges the top bit of each binary count with the Gray count's, which is the same value. The inbound FIFO's clears also take the discard flag of a fabric reset, on each side in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
