@@ -75,3 +75,6 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,threads
 019,5181b43 clean make signoff (pass of record),routed before ECO (extracted at maximum RC),0.183,,0.002,,,,,8
 019,5181b43 clean make signoff (pass of record),ECO after (repaired database extracted),0.396,,0.062,,0,,,8
 019,5181b43 clean make signoff (pass of record),sign-off (slow corner at maximum RC),0.388,,0.059,,0,1601047,82930,8
+020,92b46a0 release 1.0 rebuilt (synthesis and placement; same checksums as run 019),detailed placement,-0.112,-1.02,-0.288,,,1436441,77586,8
+021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),detailed placement,-0.188,-0.74,-0.295,,,1429214,77643,8
+021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),global route (estimate at maximum RC; stage spread 0.677 ns),-0.277,-2.47,0.050,0,,1586479,82643,8
