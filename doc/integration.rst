@@ -8,9 +8,11 @@ in the interface note (Shantou-TBS interface), and the reasons behind the
 outline, the clocks and the budgets in the specification (Shantou-TBS
 specification).
 
-Every figure below is from run 019, the pass of record (``make signoff`` of
-commit 5181b43), with the views built again by ``make handoff`` of commit
-c97f2b1 on its final database, as the README says. The pin,
+Every figure below is from run 019, release 1.0's pass of record (``make
+signoff`` of commit 5181b43), with the views built again by ``make handoff`` of
+commit c97f2b1 on its final database, as the README says. Release 1.1 keeps
+the outline, the pins, the grid and the clocks, but it is not signed off, and
+these figures have not been taken from its run (021). The pin,
 supply, clock, model and chain tables are written by ``flow/handoff_report.py``
 at the end of ``make handoff`` into ``build/handoff/tbs_top_report.txt``, and
 the read-in figures by ``make readin``, so both can be taken again from the

@@ -59,8 +59,9 @@ on cores 0 to 7. Both databases have run 019's checksums (``1_synth``
 Run 021
 -------
 
-``make signoff`` of release 1.1 in an empty build folder at 8 threads on
-cores 0 to 7 (synthesis and placement from commit fd61b1f, the clock tree and
+``make place``, ``make grt`` and ``make signoff`` of release 1.1 in turn, in
+an empty build folder at 8 threads (placement on cores 8 to 14, the rest on
+cores 0 to 7; synthesis and placement from commit fd61b1f, the clock tree and
 global route from efcf581, the rest from c1b03a1; the later commits change no
 flow input, and the stage stamps, which hash the inputs, did not rerun any
 step). Synthesis gave 136,099 cells with buffers, placement 77,643 cells at
@@ -117,3 +118,39 @@ five leaf buffers of ``buf_16``, so its pin is the last on a long and heavy
 net. The fix is an ECO on the routed database that moves the flop to the
 nearest leaf net (``clkbuf_leaf_632`` lies 55 um away), with an incremental
 route. It is not done yet, and the miss stands in ``signoff/pending``.
+
+``signoff run --record`` on the same database with the corrected crossings
+entry (commit becf37e, in ``build/signoff/record``) ended::
+
+    SIGNOFF FAIL tbs-1.1 (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, record
+
+and wrote release 1.1's rows of ``runs/signoff.csv``. Its figures:
+
+========================================== ===========================
+Sign-off figure (run 021)                  Value
+========================================== ===========================
+setup, slow corner at maximum RC           +0.416 ns
+setup, shift mode                          +19.014 ns
+hold, fast corner (both modes)             +0.073 ns
+hold, slow / typical                       +0.197 / +0.125 ns
+clock pin slew, typical                    152.07 ps (one pin over 150)
+clock latency (servo, slow), skew          2.447 ns, 0.621 ns
+port skew                                  0.405 ns
+power (workload), IR drop                  159.1 mW, 0.15% (1.80 mV)
+cells, area                                83,027, 1,592,121 um2
+logic cells (size check)                   63,819
+utilization of the L core                  53.9%
+stage spread (own check)                   0.793 ns (s1 +0.547, s6 +1.340)
+SRAM clock lead (final database)           0.74 to 1.03 ns
+========================================== ===========================
+
+The own checks after the sign-off passed: stage balance, floorplan (outline,
+utilization 53.9%, notch, keep-outs, SRAM orientation, pins, 8 chains of 1,478
+to 1,479 flops with 4 lockup latches and 45 synchronizer stages kept out,
+layers), fanout 20 and the scan shift simulation through every chain. ``make
+handoff`` built the views and the read-in trial passed on them (worst port
+hold in the shift mode at the fast corner +0.187 ns, at ``scan_in[1]``).
+
+Not done: the ECO for the clock-pin slew, a sign-off run that ends in SIGNOFF
+PASS, release 1.1's ``--release`` run, and the integration notes' figures
+from run 021.

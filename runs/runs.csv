@@ -78,3 +78,6 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,threads
 020,92b46a0 release 1.0 rebuilt (synthesis and placement; same checksums as run 019),detailed placement,-0.112,-1.02,-0.288,,,1436441,77586,8
 021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),detailed placement,-0.188,-0.74,-0.295,,,1429214,77643,8
 021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),global route (estimate at maximum RC; stage spread 0.677 ns),-0.277,-2.47,0.050,0,,1586479,82643,8
+021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),routed before ECO (extracted at maximum RC),0.375,,-0.013,,,,,8
+021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),ECO after (repaired database extracted),0.426,,0.066,,0,,,8
+021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),sign-off (slow corner at maximum RC; clocks failed on one pin's slew at typical),0.416,,0.073,,0,1592121,83027,8

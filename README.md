@@ -12,115 +12,143 @@ quarter is left to the servo ADC.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the final database of run 019 (clean `make signoff` of
-commit 5181b43), drawn by `make place-image IMAGE_STAGE=6_final` and
+The picture is the final database of release 1.1's run 021 (commit
+fd61b1f's flow inputs), drawn by `make place-image IMAGE_STAGE=6_final` and
 reduced to 900 pixels with ImageMagick.
 
 ## Status
 
-**Signed off.** Run 019 is the pass of record: one `make signoff` from a
-clean clone of commit 5181b43 in an empty build folder, at the flow's 8
-threads on cores 0-7, in 204 minutes. It ran synthesis, placement with scan,
-clock trees with the SRAM clock pins taken early, global and detailed
-routing, the routed-database ECO in both modes, the GDS, the whole sign-off,
-the own checks, the hand-off views and the read-in trial, and every one
-passed:
+**Release 1.0** is signed off and handed over (run 019, `make signoff` of
+commit 5181b43: SIGNOFF PASS, 31 groups, and `--release` SIGNOFF PASS). Its
+files stay as they are: `make RELEASE=1.0 ...` builds it, and run 020 rebuilt
+its synthesized and placed databases from commit 92b46a0 with run 019's
+checksums (`1_synth` 488eaaf4, `3_place` 2cb68057).
 
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS tbs: 31 passed; not applicable: frozen, rebuilt, levels
+**Release 1.1 is not signed off.** It mends three faults of release 1.0 at its
+ports and extends the stage-balance check to every register of the pipeline
+(run record 021):
 
-Run 019 repeated run 018 (commit 4430f4c, the same flow, on cores 8-14)
-database for database, with the same checksums from synthesis to the filled
-database and the same sign-off figures. `signoff run --record` on run 019's
-database ended SIGNOFF PASS and wrote `runs/signoff.csv` with the same
-content as run 018's record (commit 278b664), so the committed record is
-run 019's as well.
+- an inbound word accepted around a servo reset was discarded by the restart
+  and never answered; the inbound FIFO now keeps its words through a servo
+  reset alone;
+- a word from the outbound arbiter's skid register left after a servo reset;
+  the skid word is now discarded while the crossings are halted;
+- a rejected apply shape or commit set the reject flag after the next packet
+  had cleared it; the reject is now raised in the cycle in which its packet
+  is handled;
+- the stage report now places every pipeline register, the lane write
+  included, in the stage that writes it, and the check fails on a stage without
+  a figure. The divider's corrected word goes straight into the lane, so the
+  latency is 18 cycles (19 in release 1.0).
 
-**Release 1.0** is cut from run 019. `signoff run signoff/tbs.toml --release`
-on its database, with the committed record, ended SIGNOFF PASS (31 groups
-passed, the record among them, nothing open). Its hand-off views (GDS,
-LEF, Liberty of both modes at the slow and fast corners, netlist, chains,
-SPEF, SDC) are built from run 019's final database by `make handoff` of
-commit c97f2b1, which writes the timing models with ideal input drivers
-(the views that run 019's own `make signoff` built still carried the SDC's
-input driver, see Known weaknesses). The read-in trial passed on both sets.
-The views are not committed. To rebuild: `make signoff` from a clean
-checkout, which ends with `make handoff` and `make readin`.
+The seven changed modules, the bench and the design file are in
+`release/1.1/`, and `make` builds release 1.1 by default. Run 021 built release 1.1
+in an empty build folder with `make place`, `make grt` and `make signoff` in
+turn, at 8 threads (placement on cores 8-14, the rest on 0-7). Its flow inputs are those of commit fd61b1f (synthesis and placement ran
+from that commit, the later steps from commits efcf581 and c1b03a1, which
+change no flow input). Its sign-off ended `SIGNOFF FAIL tbs-1.1: 28 passed;
+failed: crossings, clocks, record`. The record failed because release 1.1 had
+no rows in `runs/signoff.csv` yet, and the other two were:
 
-| Target (specification) | Limit | Run 019 (and 018) | Run 017 | State |
+    FAIL  crossings    7 of 8 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 152.07 ps (at most 150), u_channel2.u_history.read_capture[24]$_DFF_PN0_/CLK; 1 of 11880 pins over
+
+The crossings failure was the configuration's: the inbound FIFO's pointer
+synchronizers are now also cleared under the discard flag, which commit
+becf37e adds to `gated_by`, and `signoff run --only crossings` then passed 8 of
+8 on run 021's database. The clock-pin slew miss is real and stands in
+`signoff/pending`: the flop hangs on a tree net of 165 um that also drives five
+leaf buffers. Every other group passed, and so did the own checks on the final database (stage balance, floorplan, utilization, scan chains, fanout).
+
+| Target (specification) | Limit | Release 1.1, run 021 | Release 1.0, run 019 | State (1.1) |
 |---|---|---|---|---|
 | Samples per cycle, four channels | 4.0 | 4.0 | 4.0 | met |
-| Latency, completing sample to lane register | at most 24 cycles | 19, no spread | 19 | met |
-| Bit-exact against the reference model | all outputs | 12 of 12 runs, RTL and netlist | same | met |
+| Latency, completing sample to lane register | at most 24 cycles | 18, no spread | 19, no spread | met |
+| Bit-exact against the reference model | all outputs | 12 of 12 runs, RTL and netlists | same | met |
+| Port faults at a servo reset and the reject order | directed checks | pass (failed on 1.0) | not tested | met |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 | 28 / 20 | met |
-| Line / branch coverage | 90% | 100% / 99.4% | same | met |
-| Setup at slow corner (maximum RC), both clocks | WNS 0 | +0.388 ns; shift +16.53 ns | +0.223 ns; shift +16.38 ns | met |
+| Line / branch coverage | 90% | 100% / 99.6% | 100% / 99.4% | met |
+| Setup at slow corner (maximum RC), both clocks | WNS 0 | +0.416 ns; shift +19.01 ns | +0.388 ns; shift +16.53 ns | met |
 | Recovery and removal, functional | met | met | met | met |
-| Hold, functional and shift modes, all corners | met | +0.059 ns (fast, both modes) | +0.030 ns | met |
-| SRAM clock pins early on the tree | early (plan) | 0.75 to 1.00 ns before the register mean | 0.81 to 1.01 ns | met |
-| Stage balance (routed) | all stages within 0.8 ns | 0.457 ns (s5 +0.503, s6 +0.960) | 0.586 ns | met |
-| Register fanout after placement | at most 20 loads | 20 | 20 | met |
-| Utilization on the L core area | 54% +- 1 (final) | 54.1% | 53.8% | met |
-| Scan chains | 8 within 10%, shift through every chain | 8 of 1,496 to 1,497 flops, 5 lockup latches, shift simulation clean | same | met |
-| Static IR drop | 3% a rail | 0.16% (1.92 mV) at 162.1 mW | 0.13% at 161.0 mW | met |
+| Hold, functional and shift modes, all corners | met | +0.073 ns (fast, both modes) | +0.059 ns | met |
+| SRAM clock pins early on the tree | early (plan) | 0.74 to 1.03 ns before the register mean | 0.75 to 1.00 ns | met |
+| Static IR drop | 3% a rail | 0.15% (1.80 mV) at 159.1 mW | 0.16% at 162.1 mW | met |
 | Slew, capacitance and fanout | Liberty and SDC limits | within the limits at every corner | same | met |
-| Clock pin slew at typical | 150 ps | 130.9 ps | 140.9 ps | met |
+| Clock pin slew at typical | 150 ps | 152.07 ps at one pin of 11,880 | 130.9 ps | **missed** (pending) |
 | Routing and antennas | no violation | clean | clean | met |
 | DRC (the kit's main deck) | no marker | none | none | met |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | clean | met |
+| Equivalence, RTL match, structure, power, grid, macros, constraints | pass | pass | pass | met |
+| Crossings | pass | pass with commit becf37e's entry (`--only crossings`) | pass | met |
+| Stage balance (routed), every pipeline register | all stages within 0.8 ns | 0.793 ns (s1 +0.547, s6 +1.340), 11 stages | 0.457 ns over the prefixed stages only | met |
+| Register fanout after placement | at most 20 loads | 20 | 20 | met |
+| Utilization on the L core area | 54% +- 1 (final) | 53.9% | 54.1% | met |
+| Scan chains | 8 within 10%, shift through every chain | 8 of 1,478 to 1,479 flops, 4 lockup latches, shift simulation clean | 8 of 1,496 to 1,497 flops, 5 lockup latches | met |
+| Size | at most 1.5 x 64,000 logic cells | 63,819 | 63,971 | met |
 | Outline (die area) | 5,080,000 to 5,081,500 um2 | 5,080,774 um2 | same | met |
-| Equivalence, RTL match, structure, crossings, power, grid, macros, constraints | pass | pass | pass | met |
-| Record of figures | within tolerance of `runs/signoff.csv` | pass against run 018's record | pass | met |
+| Record of figures | within tolerance of `runs/signoff.csv` | recorded from run 021 (`--record`) | pass | recorded |
 
-The drc group runs the kit's main deck only (`decks.extra_rules = false`, as
-at a release of over 10,000 cells). On run 013c three of the extra decks
-passed and two had not ended after an hour.
+The stage figures are from the flow's own report on the final database
+(`6_final_tbs.rpt`, the flow's extraction at maximum RC), read by
+`scripts/checks/stage_balance.py` with release 1.1's stage table. The
+drc group runs the kit's main deck only (`decks.extra_rules = false`, as at a
+release of over 10,000 cells).
 
-Closed: every target above in run 019, the frozen outline, the hand-off
-views with the read-in trial, the integration notes, and release 1.0.
+Closed: release 1.0; release 1.1's RTL, bench, stage-balance check, layout
+(run 021) and every sign-off group but the two above; the size bar of the
+locked limits (`cells = 64000`), which sign-off's size check allows 1.5 times.
+
 Open:
 
-- CI's own time for the present test command: CI took 1849 s for commit
-  5181b43, and a clean-clone dry run of commit a9a6aaf on this 15-core
-  machine passed in 1125 s (see Commands).
+- The clock-pin slew at typical on one pin (152.07 ps against 150), to be
+  mended by an ECO on run 021's routed database that moves the flop to a leaf
+  net, then sign-off again with `--record` and `--release`.
+- Release 1.1 is not cut, since no sign-off run of it has ended in SIGNOFF
+  PASS. `signoff run --record` on run 021's database with the corrected
+  crossings entry (commit becf37e) passed 29 groups and failed only clocks,
+  and wrote release 1.1's rows of `runs/signoff.csv` (commit af809e4).
+- The hand-off views of release 1.1 (GDS, LEF, Liberty of both modes at the
+  slow and fast corners, netlist, chains, SPEF, SDC) were built from run 021's
+  final database by its `make signoff`, and the read-in trial passed on them.
+  They are not released, and the integration notes still give release 1.0's
+  figures.
+- CI's own time for the present test command. A clean-clone dry run of
+  `.ci/run` at commit c1b03a1, with every part on cores 8-14 while run 021
+  routed on 0-7, passed in 1921 s.
 
 Known weaknesses, from the runs and not from a failing check:
 
-- The timing models built before commit 881b8c6 kept the SDC's
-  `sg13g2_buf_4` driver on every input, clock pins included, because
-  `set_drive 0` does not take a driving cell off a port in OpenSTA. That
-  made the register arrivals 0.12 ns (`clk_servo`) and 0.23 ns
-  (`clk_fabric`) late at the slow corner and hid 0.03 ns of port hold at the
-  read-in. The views are now written without the driver, and a model session
-  fails if any input keeps a transition. Release 1.0's first build, from run
-  018, had the old views.
-- The global-route estimate of short nets is pessimistic (about twice the
-  wire capacitance under 5 fF), so the stage report at global route reads
-  the filter stage about 0.5 ns worse than the routed result (run 018's
-  flow: -0.264 ns at global route, +0.183 ns extracted before the ECO).
-- The routed-database ECO sizes cells and swaps pins but does not buffer
-  (RSZ-0074 on runs 013c and 015a). Runs 018 and 019 needed 3 resized cells
-  and 3 hold buffers there, and the estimate was within 0.011 ns of the
-  extracted result.
-- The hold rounds of the ECO stop at +0.074 ns estimated, short of their
-  0.1 ns margin, on the servo reset synchronizer's second stage.
+- The inbound FIFO keeps a word accepted in the two or three fabric edges
+  after a servo reset begins, because the fabric side learns of the reset
+  only through synchronizers. Such a word is handled once the servo side runs
+  again, so the port's own logic is never in reset when it accepts one, but
+  the decoder behind it may be.
+- No bench run resets the servo side between the header and the payload
+  words of a shape load. The kept payload words are then dropped as unknown
+  by the decoder's payload rule; this follows from reading the decoder.
+- The global-route estimate of short nets is pessimistic, so the stage report
+  at global route reads worse than the routed result (run 021: -0.277 ns at
+  global route, +0.375 ns extracted before the ECO).
+- The routed-database ECO sizes cells and swaps pins but does not buffer,
+  and it does not look at clock-pin slew.
 - The repair after global routing runs without buffering, because with it
   the repair strung 37 buffers into one path.
 
 The planned size is the synthesized netlist at `TAPS = 9`, about 64,000
-cells without buffers and ties (specification, Sizing). The size limit
-`cells = 128000` is twice that, and sign-off's size check counts 63,971
-logic cells against it (runs 017, 018 and 019). The first estimate of about
-31,500 placed standard cells lies below every count that synthesis gave,
-because the kit has no full-adder cell and its flip-flops are large.
+cells without buffers and ties (specification, Sizing), and the limits give
+it as `cells = 64000`. The first estimate of about 31,500 placed standard
+cells lies below every count that synthesis gave, because the kit has no
+full-adder cell and its flip-flops are large.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `tbs_top` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; top `tbs_top` |
+| `release/1.1/` | release 1.1: the modules that differ from release 1.0 (`rtl/`), its bench, design file, flow configuration and stage table |
 | `model/` | Python reference model and the generator of the bench vectors |
-| `tb/`, `tests/cases/` | self-checking testbench and its vectors (generated by `make cases`) |
+| `tb/`, `tests/cases/`, `tests/cases-1.1/` | self-checking testbench and its vectors of each release (generated by `make cases`) |
 | `tests/formal/`, `tests/fourstate/`, `tests/interp/` | commit-wrap proof, four-state reset check and interpolation check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration by stage, floorplan generator, grid, scan, clone, report and hand-off scripts; `flow/readin/` the read-in trial |
@@ -137,6 +165,10 @@ under `$PDK_ROOT`, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout
 and Python 3 with pytest. `.ci/run` installs the Debian and Python packages.
 
 ## Commands
+
+Every target builds release 1.1 unless `RELEASE=1.0` is given. Both releases
+use the same build folder, and the stamps of the flow's stages rebuild what a
+change of release touches.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -196,7 +228,9 @@ of `.ci/run` at commit a9a6aaf with an empty HOME, on the idle 15-core
 machine, passed in 1125 s (`make test` 1120 s, flow on cores 0-7, the rest
 on 8-14), under the 20 minutes aimed at. An earlier dry run of commit
 2d53c93 with every part on cores 8-14 took 1439 s. CI's own time for these
-commits is not known yet.
+commits is not known yet. For release 1.1, a clean-clone dry run of commit
+c1b03a1 with an empty HOME and every part on cores 8-14 (`FLOW_CPUS=8-14
+CHECK_CPUS=8-14`, while run 021 routed on cores 0-7) passed in 1921 s.
 
 Other targets: `make cases`, `make bench`, `make interp`, `make place`, `make cts`,
 `make grt`, `make route`, `make final` (fill, final report and GDS),
