@@ -151,6 +151,12 @@ layers), fanout 20 and the scan shift simulation through every chain. ``make
 handoff`` built the views and the read-in trial passed on them (worst port
 hold in the shift mode at the fast corner +0.187 ns, at ``scan_in[1]``).
 
+A plain ``signoff run`` of commit af809e4 (with that record and the pending
+row of the clock-pin slew) on the same database ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN tbs-1.1 (not signed off): 30 passed; open: clocks; not applicable: frozen, rebuilt, levels
+
 Not done: the ECO for the clock-pin slew, a sign-off run that ends in SIGNOFF
 PASS, release 1.1's ``--release`` run, and the integration notes' figures
 from run 021.

@@ -87,7 +87,7 @@ leaf buffers. Every other group passed, and so did the own checks on the final d
 | Scan chains | 8 within 10%, shift through every chain | 8 of 1,478 to 1,479 flops, 4 lockup latches, shift simulation clean | 8 of 1,496 to 1,497 flops, 5 lockup latches | met |
 | Size | at most 1.5 x 64,000 logic cells | 63,819 | 63,971 | met |
 | Outline (die area) | 5,080,000 to 5,081,500 um2 | 5,080,774 um2 | same | met |
-| Record of figures | within tolerance of `runs/signoff.csv` | recorded from run 021 (`--record`) | pass | recorded |
+| Record of figures | within tolerance of `runs/signoff.csv` | pass against run 021's record | pass | met |
 
 The stage figures are from the flow's own report on the final database
 (`6_final_tbs.rpt`, the flow's extraction at maximum RC), read by
@@ -107,7 +107,10 @@ Open:
 - Release 1.1 is not cut, since no sign-off run of it has ended in SIGNOFF
   PASS. `signoff run --record` on run 021's database with the corrected
   crossings entry (commit becf37e) passed 29 groups and failed only clocks,
-  and wrote release 1.1's rows of `runs/signoff.csv` (commit af809e4).
+  and wrote release 1.1's rows of `runs/signoff.csv` (commit af809e4). A
+  plain `signoff run signoff/tbs-1.1.toml` of commit af809e4 on the same
+  database then ended `SIGNOFF OPEN tbs-1.1: 30 passed; open: clocks`, the
+  record among the passed groups.
 - The hand-off views of release 1.1 (GDS, LEF, Liberty of both modes at the
   slow and fast corners, netlist, chains, SPEF, SDC) were built from run 021's
   final database by its `make signoff`, and the read-in trial passed on them.
