@@ -133,12 +133,26 @@ because the sign-off fed every strap over its whole length.
 Clocks
 ------
 
-=============== ======== ==================================================
-Pin             Period   Note
-=============== ======== ==================================================
-``clk_servo``   7.14 ns  from the ADC side, at the notch corner
-``clk_fabric``  10 ns    asynchronous to ``clk_servo``
-=============== ======== ==================================================
+=============== ======== ================================ ==================================
+Pin             Period   Range                            Note
+=============== ======== ================================ ==================================
+``clk_servo``   7.14 ns  7.14 ns or longer, and shorter   from the ADC side, at the notch
+                         than the ``clk_fabric`` period   corner
+``clk_fabric``  10 ns    10 ns or longer, and longer      asynchronous to ``clk_servo``
+                         than the ``clk_servo`` period
+=============== ======== ================================ ==================================
+
+The shortest periods are those at which the block is timed. The rest of each
+range comes from the crossing controller. A fabric reset pulse shorter than a
+``clk_fabric`` period holds the fabric domain in reset for one period, and the
+servo side must catch that in its two-flop synchronizer, so at least one
+``clk_servo`` edge must fall inside it with the flop's setup and hold met. The
+servo clock must therefore run faster than the fabric clock (2.86 ns shorter
+at the rated clocks). The controller also waits seven ``clk_fabric`` edges after
+a halt for three ``clk_servo`` and three ``clk_fabric`` edges (3 x 7.14 ns +
+3 x 10 ns = 51.4 ns within 70 ns), and that holds whenever the servo clock is
+the faster one. The inbound FIFO and the report lanes cross by Gray-coded
+pointers and work at any ratio.
 
 The block's clock trees start at the pins. The insertion delay below is the
 mean arrival at the registers, each register taken midway between its early
@@ -195,10 +209,11 @@ A reset of one domain alone is allowed. A servo reset clears the servo state
 (settings, coefficients, counters, framers, history fill counts and the packet
 decoder) and keeps the shape SRAMs. A fabric reset clears the fabric side and
 the decoder's parser and response sequencer. Either one stops both halves of
-every crossing and discards every word waiting in the inbound FIFO and the five
-outbound lanes, and ``fab_in_ready`` stays low until the crossings have
-restarted, at most 16 ``clk_fabric`` cycles after the later release. The
-details are in the interface note, section Resets.
+every crossing and discards every word waiting in the five outbound lanes. A
+fabric reset also discards the words in the inbound FIFO, which a servo reset
+alone keeps and the decoder handles after the restart. ``fab_in_ready`` stays
+low until the crossings have restarted, at most 16 ``clk_fabric`` cycles after
+the later release. The details are in the interface note, section Resets.
 
 Timing models
 -------------

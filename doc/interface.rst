@@ -52,8 +52,10 @@ clock edges:
   that edge the domain's release edge, and number the edges after it 1, 2, 3 and
   so on.
 
-Both clocks must keep running while either reset pin is low. In test mode
-(``test_mode`` high) the synchronizers are bypassed and the pins act directly.
+Both clocks must keep running while either reset pin is low. Once
+``fab_in_ready`` has risen after a reset, either clock may stop, and the link
+waits for it. In test mode (``test_mode`` high) the synchronizers are bypassed
+and the pins act directly.
 
 A servo reset clears all servo-domain state: settings (shadow and active),
 coefficients (to zero), counters, the framers and detectors, the history fill
@@ -138,8 +140,8 @@ Commits
 
 A commit for sample N arriving when the next sample index is C is pending if
 (N - C) mod 2^24 is below 2^23. It then lands at the sample whose index is N.
-Otherwise the count has passed: the commit lands at the next valid sample and
-the channel's late flag is set. While a commit is pending, and for 8 further
+Otherwise the count has passed: the channel's late flag is set when the commit
+is handled, and the commit lands at the next valid sample. While a commit is pending, and for 8 further
 ``clk_servo`` cycles after it lands, the channel's pending bit is set, and every
 shadow write, apply-shape and further commit for that channel is rejected: it
 changes nothing and sets the channel's sticky reject flag. The host is expected
@@ -229,7 +231,8 @@ The idle counter counts valid samples since the confirming sample of the last
 peak. When it reaches 65536, the current burst is dropped, the burst before it
 counts as empty, and the framer returns to HUNT. If the framer was in A, B, C or
 D, this is a frame error (idle timeout). The counter then stops until the next
-peak.
+peak. A peak confirmed on that sample comes first: it restarts the counter, and
+no timeout occurs.
 
 Position and speed
 ~~~~~~~~~~~~~~~~~~

@@ -347,11 +347,12 @@ Scan
 Full scan runs in 8 chains whose lengths are within 10% of each other, stitched
 by placement. The fabric domain holds only a few hundred flops, so the chains
 mix the two domains, and a lockup latch (``sg13g2_dllrq_1``) sits on each link
-where a chain passes from one clock tree to the other. No chain ends on a
-synchronizer's first stage. The scan ports are declared in the RTL, with
-``scan_out`` tied low before insertion, so the RTL, netlist and LEF agree. With
-about 12,000 flops, a chain holds about 1,500, and the 10% target allows
-chains from about 1,425 to 1,575.
+where a chain passes from one clock tree to the other. Every synchronizer stage
+except the last stays a plain flop outside the chains (45 flops), so no chain
+ends on a synchronizer's first stage. The scan ports are declared in the RTL,
+with ``scan_out`` tied low before insertion, so the RTL, netlist and LEF agree.
+With about 12,000 flops, a chain holds about 1,500, and the 10% target
+allows chains from about 1,425 to 1,575.
 
 Sizing
 ------

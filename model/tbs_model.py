@@ -19,8 +19,16 @@ LATENCY_BY_RELEASE = {"1.0": {POSITION: 19, SPEED: 28, LPOS: 29},
                       "1.1": {POSITION: 18, SPEED: 27, LPOS: 29}}
 
 
+# Release 1.0's vectors leave the late flag unchecked from the handling of a
+# late commit until it lands. Release 1.1's check it from the handling, where
+# the decoder sets it.
+LATE_FLAG_CHECKED = {"1.0": False, "1.1": True}
+RELEASE = {"late_flag_checked": False}
+
+
 def use_release(release):
     LATENCY.update(LATENCY_BY_RELEASE[release])
+    RELEASE["late_flag_checked"] = LATE_FLAG_CHECKED[release]
 LATENCY_ERROR = {arith.CAUSE_BURST: 8, arith.CAUSE_IDLE: 4}
 
 # TIMING BOUNDS OF THE FABRIC SIDE
@@ -287,8 +295,7 @@ def run_channel(channel, edges, values, landings, taps):
         confirm = int(taken[j + 1])
         if last_confirm is not None:
             limit = last_confirm + arith.IDLE_LIMIT
-            if limit == confirm:
-                raise FragileCase(f"channel {channel}: peak confirmed by the 65536th idle sample")
+            # A peak confirmed by the sample that reaches the limit comes first.
             if limit < confirm:
                 framer.idle_timeout(int(edges[limit]))
         last_confirm = confirm
@@ -508,10 +515,10 @@ class Control:
             tap = offset - 0x10
             return shadow["coeffs"][tap] & 0x3F if tap < self.taps else 0
         if name == "STATUS":
-            # The late flag may be set when the commit is taken or when it
-            # lands, so it is left unchecked in between.
             landing = self.late_landing[channel]
-            unsure = 0x2 if landing is not None and (landing < 0 or time <= landing) else 0
+            unsure = 0
+            if not RELEASE["late_flag_checked"] and landing is not None and (landing < 0 or time <= landing):
+                unsure = 0x2
             return ("status", int(self.is_pending(channel, time)) | (self.late[channel] << 1)
                     | (self.rejected[channel] << 2), unsure)
         if name == "COMMIT_INDEX":
