@@ -5,7 +5,9 @@ SHELL := /bin/bash
 # Release 1.1 is release 1.0 with the modules of release/1.1/rtl in place of
 # their 1.0 versions, and is the default. `make RELEASE=1.0 ...` builds release
 # 1.0 from its own files. Both use the same build folder, and the stamps of
-# each stage rebuild what a change of release touches.
+# each stage rebuild what a change of release touches. Release 1.1's final
+# database also takes a metal-only round on the clock tree
+# (release/1.1/clock_eco.tcl).
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
 FLOW_DESIGN_JSON := design.json
@@ -13,12 +15,14 @@ FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/tbs.toml
 CASES_DIR := tests/cases
 STAGE_TABLE := flow/stages.txt
+FLOW_FINAL_ECO :=
 else ifeq ($(RELEASE),1.1)
 FLOW_DESIGN_JSON := release/1.1/design.json
 FLOW_CONFIG := release/1.1/config.mk
 SIGNOFF_CONFIG := signoff/tbs-1.1.toml
 CASES_DIR := tests/cases-1.1
 STAGE_TABLE := release/1.1/stages.txt
+FLOW_FINAL_ECO := release/1.1/clock_eco.tcl
 else
 $(error RELEASE must be 1.0 or 1.1)
 endif

@@ -36,7 +36,7 @@ FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/corner_rc.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/post_global_route.tcl \
 	$(FLOW_ROOT)/flow/pre_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl
-FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl
+FLOW_FINAL_INPUTS = $(FLOW_ROOT)/flow/pre_final_report.tcl $(addprefix $(FLOW_ROOT)/,$(FLOW_FINAL_ECO))
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns on a change of content, not of file times.
@@ -144,8 +144,18 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 # FINAL DATABASE AND GDS
 
+# A release may name a metal-only round of its own (FLOW_FINAL_ECO), which
+# reads 5_route.odb and writes 6_1_fill.odb in place of the stock fill step's
+# copy of it.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+ifeq ($(FLOW_FINAL_ECO),)
 	$(FLOW_ORFS) do-finish
+else
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/$(FLOW_FINAL_ECO) RUN_LOG_NAME_STEM=5_6_clock_eco
+	test -f $(FLOW_RESULTS)/6_1_fill.odb
+	$(FLOW_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds
