@@ -24,12 +24,12 @@ tbs-1.1,core_area_um2,5.011e+06
 tbs-1.1,die_area_um2,5.08077e+06
 tbs-1.1,excepted_endpoints,522
 tbs-1.1,exceptions,10
-tbs-1.1,hold_slack_ns,0.072772
+tbs-1.1,hold_slack_ns,0.07395
 tbs-1.1,latency_spread_cycles,0
 tbs-1.1,max_delays_ns,7
 tbs-1.1,period_ns,7.14
-tbs-1.1,power_mw,159.071
-tbs-1.1,setup_slack_ns,0.416178
+tbs-1.1,power_mw,159.07
+tbs-1.1,setup_slack_ns,0.415478
 tbs-1.1,synth_cells,136093
 tbs-1.1,timed_endpoints,68954
-tbs-1.1,wire_length_um,4.46503e+06
+tbs-1.1,wire_length_um,4.46502e+06
