@@ -8,11 +8,9 @@ in the interface note (Shantou-TBS interface), and the reasons behind the
 outline, the clocks and the budgets in the specification (Shantou-TBS
 specification).
 
-Every figure below is from run 019, release 1.0's pass of record (``make
-signoff`` of commit 5181b43), with the views built again by ``make handoff`` of
-commit c97f2b1 on its final database, as the README says. Release 1.1 keeps
-the outline, the pins, the grid and the clocks, but it is not signed off, and
-these figures have not been taken from its run (021). The pin,
+Every figure below is from run 022, release 1.1's pass of record (``make
+signoff`` of commit d3f449d), whose hand-off views and read-in it built on its
+final database. Release 1.0's figures are in its run record (019). The pin,
 supply, clock, model and chain tables are written by ``flow/handoff_report.py``
 at the end of ``make handoff`` into ``build/handoff/tbs_top_report.txt``, and
 the read-in figures by ``make readin``, so both can be taken again from the
@@ -103,16 +101,17 @@ Power
 
 The supply pins are the block's TopMetal1 straps, vertical, 2.2 um wide.
 
-=== ========= ====== ========== ========== ============ ===================
+=== ========= ====== ========== ========== ============ ==========================
 Net Layer     Straps Width (um) Pitch (um) First x (um) Top ends y (um)
-=== ========= ====== ========== ========== ============ ===================
-VDD TopMetal1 36     2.2        75.6       57.98        920.68 and 1833.52
+=== ========= ====== ========== ========== ============ ==========================
+VDD TopMetal1 36     2.2        75.6       57.98        920.68, 1833.52 or 1833.93
 VSS TopMetal1 37     2.2        75.6       20.18        920.68 and 1833.52
-=== ========= ====== ========== ========== ============ ===================
+=== ========= ====== ========== ========== ============ ==========================
 
 A VDD strap follows each VSS strap 37.8 um to the east. All straps start near
 the south edge at about y 7 um. The straps east of x 1,380 end at y 920.68,
-below the notch, and those west of it run to y 1,833.5.
+below the notch, and those west of it run to y 1,833.5 (ten VDD straps to
+1,833.93).
 
 The chip feeds the straps from its own TopMetal2 grid. Horizontal TopMetal2
 straps cross the L, and TopVia2 cuts land on every TopMetal1 strap where they
@@ -125,8 +124,8 @@ In the read-in trial a grid of 5 um TopMetal2 straps at 75.6 um joined all 36
 VDD and 37 VSS straps, with 648 and 660 cuts.
 
 The block's own static drop is limited to 3% of the supply a rail, measured
-from its TopMetal1 straps to the cells. Run 019 measured 0.16% on VDD and
-0.14% on VSS at 162.1 mW. The rest of the chip's supply budget is the chip's,
+from its TopMetal1 straps to the cells. Run 022 measured 0.12% on VDD and
+0.15% on VSS at 159.1 mW. The rest of the chip's supply budget is the chip's,
 and it includes the drop along each TopMetal1 strap between the chip's cuts,
 because the sign-off fed every strap over its whole length.
 
@@ -163,10 +162,10 @@ section on clock trees), and their lead is given against the mean.
 ========== ====== ========= ============== ============ ===============
 Clock      Corner Mean (ns) Range (ns)     Spread (ns)  SRAM lead (ns)
 ========== ====== ========= ============== ============ ===============
-clk_servo  slow   2.341     2.152 to 2.610 0.458        0.646 to 0.914
-clk_servo  fast   1.037     0.959 to 1.148 0.189        0.288 to 0.395
-clk_fabric slow   1.098     0.969 to 1.219 0.250        none
-clk_fabric fast   0.494     0.437 to 0.558 0.121        none
+clk_servo  slow   2.350     2.135 to 2.769 0.634        0.646 to 0.962
+clk_servo  fast   1.040     0.950 to 1.251 0.301        0.286 to 0.422
+clk_fabric slow   0.854     0.725 to 0.970 0.245        none
+clk_fabric fast   0.385     0.330 to 0.445 0.115        none
 ========== ====== ========= ============== ============ ===============
 
 The shift mode runs on the same trees and has the same figures.
@@ -250,7 +249,7 @@ Notes on reading the models:
 * Clock the block with propagated clocks. With an ideal clock OpenSTA takes the
   block's internal tree out of every arc.
 * The clock tree paths on each clock pin give the earliest and latest sink.
-  The earliest is an SRAM clock pin, so the minimum (1.427 ns for
+  The earliest is an SRAM clock pin, so the minimum (1.388 ns for
   ``clk_servo`` at the slow corner) is not the point that the budgets count
   from. Each clock pin therefore carries the mean register arrival as the user
   attribute ``tbs_register_arrival`` (in ns, declared by ``define`` in the
@@ -297,14 +296,14 @@ the flop before it, is open while that clock is low, and adds no shift cycle.
 ===== ========== =========== ===== ============================ ==========================
 Chain Scan in    Scan out    Flops First / last flop clock      Lockup latches
 ===== ========== =========== ===== ============================ ==========================
-0     scan_in[0] scan_out[0] 1497  clk_servo / clk_fabric       after flop 1458 (clk_servo)
-1     scan_in[1] scan_out[1] 1497  clk_servo / clk_fabric       after flop 1083 (clk_servo)
-2     scan_in[2] scan_out[2] 1496  clk_servo / clk_servo        none
-3     scan_in[3] scan_out[3] 1497  clk_fabric / clk_servo       after flop 10 (clk_fabric)
-4     scan_in[4] scan_out[4] 1497  clk_servo / clk_fabric       after flop 1495 (clk_servo)
-5     scan_in[5] scan_out[5] 1497  clk_servo / clk_servo        none
-6     scan_in[6] scan_out[6] 1496  clk_servo / clk_fabric       after flop 1494 (clk_servo)
-7     scan_in[7] scan_out[7] 1497  clk_servo / clk_servo        none
+0     scan_in[0] scan_out[0] 1479  clk_fabric / clk_servo       after flop 151 (clk_fabric)
+1     scan_in[1] scan_out[1] 1479  clk_fabric / clk_servo       after flop 297 (clk_fabric)
+2     scan_in[2] scan_out[2] 1479  clk_servo / clk_servo        none
+3     scan_in[3] scan_out[3] 1479  clk_fabric / clk_servo       after flop 17 (clk_fabric)
+4     scan_in[4] scan_out[4] 1479  clk_fabric / clk_servo       after flop 2 (clk_fabric)
+5     scan_in[5] scan_out[5] 1479  clk_servo / clk_servo        none
+6     scan_in[6] scan_out[6] 1478  clk_servo / clk_servo        none
+7     scan_in[7] scan_out[7] 1479  clk_servo / clk_servo        none
 ===== ========== =========== ===== ============================ ==========================
 
 Both the functional and the shift models carry the scan arcs: a setup and a
@@ -335,27 +334,28 @@ and the hand-off LEF and Liberty:
   launched and captured by virtual clocks at ``tbs_register_arrival``, and
   requires a setup and a hold check on every budgeted port, met.
 
-Run 019 passed with no overflow, 190 of 190 nets routed on their side, and
+Run 022 passed with no overflow, 190 of 190 nets routed on their side, and
 these worst slacks at the block's pins:
 
 ===== ====== ============== ============ ===========
 Mode  Corner Ports          Setup (ns)   Hold (ns)
 ===== ====== ============== ============ ===========
-func  slow   servo inputs   +1.324       +0.692
-func  slow   fabric inputs  +2.502       +0.488
-func  slow   fabric outputs +4.062       +0.585
-func  fast   servo inputs   +2.579       +0.208
-func  fast   fabric inputs  +4.498       +0.169
-func  fast   fabric outputs +4.849       +0.206
-shift slow   scan inputs    +27.203      +0.714
-shift slow   scan outputs   +26.679      +0.485
-shift fast   scan inputs    +28.748      +0.198
-shift fast   scan outputs   +28.514      +0.132
+func  slow   servo inputs   +1.335       +0.685
+func  slow   fabric inputs  +2.707       +0.508
+func  slow   fabric outputs +4.378       +0.583
+func  fast   servo inputs   +2.599       +0.216
+func  fast   fabric inputs  +4.604       +0.180
+func  fast   fabric outputs +4.938       +0.208
+shift slow   scan inputs    +26.803      +0.562
+shift slow   scan outputs   +26.758      +0.798
+shift fast   scan inputs    +28.612      +0.187
+shift fast   scan outputs   +28.518      +0.292
 ===== ====== ============== ============ ===========
 
 ``make readin-bad`` runs the same trial on two broken copies of the LEF, one
 with ``fab_in_data[0]`` moved 50 um off the west edge and one with a Metal3
-obstruction inside the notch, and passes only if the trial fails on both.
+obstruction inside the notch, and passes only if the trial fails on both. On
+run 022's views it passed.
 
 The first LEF of run 016b2 failed the trial. The polygon die puts obstructions
 over the notch on every layer of the kit, and the abstract writer turned each
@@ -367,13 +367,13 @@ What was checked
 ----------------
 
 ======================================== ================================ ===========================
-Check                                    By                               Run 019
+Check                                    By                               Run 022
 ======================================== ================================ ===========================
 DRC, the kit's main deck, on the GDS     sign-off ``drc``                 no marker (590 rules)
 LVS, the SRAMs as the kit's black boxes  sign-off ``lvs``                 clean
 Antennas and routing inside the block    sign-off ``antenna``,            clean
                                          ``routing``
-Static drop                              sign-off ``ir``                  0.16% VDD, 0.14% VSS
+Static drop                              sign-off ``ir``                  0.12% VDD, 0.15% VSS
 Block timing, all corners and modes      sign-off ``timing``              met
 Chains shift through the netlist         ``scripts/checks/scan_shift.sh`` clean
 Notch free, OVERLAP outline              ``flow/handoff_lef.py``, read-in pass
@@ -381,7 +381,7 @@ Pins on their edges, TopMetal2 free      read-in                          pass
 LEF and Liberty agree                    read-in                          192 pins in all four models
 Supply straps joined from TopMetal2      read-in                          73 of 73 straps
 Global route to every pin from its side  read-in                          overflow 0
-Port budgets, both modes, both corners   read-in                          worst +0.132 ns
+Port budgets, both modes, both corners   read-in                          worst +0.180 ns
 SDC files stand alone                    ``flow/handoff_sdc.tcl``         pass
 Chain file reads, lengths agree          ``flow/handoff_report.py``       8 chains
 ======================================== ================================ ===========================

@@ -141,11 +141,12 @@ Commits
 A commit for sample N arriving when the next sample index is C is pending if
 (N - C) mod 2^24 is below 2^23. It then lands at the sample whose index is N.
 Otherwise the count has passed: the channel's late flag is set when the commit
-is handled, and the commit lands at the next valid sample. While a commit is pending, and for 8 further
-``clk_servo`` cycles after it lands, the channel's pending bit is set, and every
-shadow write, apply-shape and further commit for that channel is rejected: it
-changes nothing and sets the channel's sticky reject flag. The host is expected
-to read the pending bit before it writes a new set.
+is handled, and the commit lands at the next valid sample. While a commit is
+pending, and for 8 further ``clk_servo`` cycles after it lands, the channel's
+pending bit is set, and every shadow write, apply-shape and further commit for
+that channel is rejected: it changes nothing and sets the channel's sticky
+reject flag. The host is expected to read the pending bit before it writes a
+new set.
 
 Data path arithmetic
 --------------------

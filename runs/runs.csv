@@ -81,3 +81,7 @@ run,label,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,threads
 021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),routed before ECO (extracted at maximum RC),0.375,,-0.013,,,,,8
 021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),ECO after (repaired database extracted),0.426,,0.066,,0,,,8
 021,fd61b1f release 1.1 (latency 18; divider result straight into the lane),sign-off (slow corner at maximum RC; clocks failed on one pin's slew at typical),0.416,,0.073,,0,1592121,83027,8
+022,8ab39ee release 1.1 rebuilt (same flow inputs as run 021),global route (estimate at maximum RC; stage spread 0.677 ns),-0.277,-2.47,0.050,0,,1586479,82643,8
+022,8ab39ee release 1.1 rebuilt (same flow inputs as run 021),ECO after (repaired database extracted),0.426,,0.066,,0,,,8
+022,3e476ea release 1.1 clock round (one flop onto a leaf net),clock round (extracted at maximum RC),0.425,,0.071,,0,,,8
+022,d3f449d release 1.1 pass of record,sign-off (slow corner at maximum RC; SIGNOFF PASS),0.415,,0.074,,0,1592121,83027,8

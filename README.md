@@ -12,9 +12,9 @@ quarter is left to the servo ADC.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the final database of release 1.1's run 021 (commit
-fd61b1f's flow inputs), drawn by `make place-image IMAGE_STAGE=6_final` and
-reduced to 900 pixels with ImageMagick.
+The picture is the final database of release 1.1's run 022 (commit 3e476ea),
+drawn by `make place-image IMAGE_STAGE=6_final` and reduced to 900 pixels
+with ImageMagick.
 
 ## Status
 
@@ -24,9 +24,11 @@ files stay as they are: `make RELEASE=1.0 ...` builds it, and run 020 rebuilt
 its synthesized and placed databases from commit 92b46a0 with run 019's
 checksums (`1_synth` 488eaaf4, `3_place` 2cb68057).
 
-**Release 1.1 is not signed off.** It mends three faults of release 1.0 at its
-ports and extends the stage-balance check to every register of the pipeline
-(run record 021):
+**Release 1.1 is signed off** and cut from run 022: `make signoff` of commit
+d3f449d ended `SIGNOFF PASS tbs-1.1: 31 passed`, and `signoff run --release`
+of commit 319c2c8, with the record of that database, ended the same. It
+mends three faults of release 1.0 at its ports and extends the stage-balance
+check to every register of the pipeline (run records 021 and 022):
 
 - an inbound word accepted around a servo reset was discarded by the restart
   and never answered; the inbound FIFO now keeps its words through a servo
@@ -41,27 +43,20 @@ ports and extends the stage-balance check to every register of the pipeline
   a figure. The divider's corrected word goes straight into the lane, so the
   latency is 18 cycles (19 in release 1.0).
 
-The seven changed modules, the bench and the design file are in
-`release/1.1/`, and `make` builds release 1.1 by default. Run 021 built release 1.1
-in an empty build folder with `make place`, `make grt` and `make signoff` in
-turn, at 8 threads (placement on cores 8-14, the rest on 0-7). Its flow inputs are those of commit fd61b1f (synthesis and placement ran
-from that commit, the later steps from commits efcf581 and c1b03a1, which
-change no flow input). Its sign-off ended `SIGNOFF FAIL tbs-1.1: 28 passed;
-failed: crossings, clocks, record`. The record failed because release 1.1 had
-no rows in `runs/signoff.csv` yet, and the other two were:
+The seven changed modules, the bench, the design file and a metal-only clock
+round (`release/1.1/clock_eco.tcl`) are in `release/1.1/`, and `make` builds
+release 1.1 by default. Run 022 rebuilt release 1.1 in an empty build folder
+with `make route`, `make final` and `make signoff` in turn, at 8 threads on
+cores 0-7. Up to the routed database every figure equals run 021's. The
+clock round then moved one flop, which hung at the far end of a tree net and
+missed the 150 ps clock-pin slew limit at typical in run 021 (152.07 ps),
+onto a nearby leaf net of the same tree, and routed the two nets again with
+no violation. The first `make signoff` failed only on the pending row of that
+miss, which had nothing left under it; with the row removed, the second
+passed every group, and the own checks, the hand-off views and the read-in
+that it runs passed too. The figures below are from that run.
 
-    FAIL  crossings    7 of 8 items passed
-    FAIL  clocks       14 of 16 items passed
-            fail slew/func/typ_1p20V_25C: 152.07 ps (at most 150), u_channel2.u_history.read_capture[24]$_DFF_PN0_/CLK; 1 of 11880 pins over
-
-The crossings failure was the configuration's: the inbound FIFO's pointer
-synchronizers are now also cleared under the discard flag, which commit
-becf37e adds to `gated_by`, and `signoff run --only crossings` then passed 8 of
-8 on run 021's database. The clock-pin slew miss is real and stands in
-`signoff/pending`: the flop hangs on a tree net of 165 um that also drives five
-leaf buffers. Every other group passed, and so did the own checks on the final database (stage balance, floorplan, utilization, scan chains, fanout).
-
-| Target (specification) | Limit | Release 1.1, run 021 | Release 1.0, run 019 | State (1.1) |
+| Target (specification) | Limit | Release 1.1, run 022 | Release 1.0, run 019 | State (1.1) |
 |---|---|---|---|---|
 | Samples per cycle, four channels | 4.0 | 4.0 | 4.0 | met |
 | Latency, completing sample to lane register | at most 24 cycles | 18, no spread | 19, no spread | met |
@@ -69,56 +64,49 @@ leaf buffers. Every other group passed, and so did the own checks on the final d
 | Port faults at a servo reset and the reject order | directed checks | pass (failed on 1.0) | not tested | met |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 20 | 28 / 20 | met |
 | Line / branch coverage | 90% | 100% / 99.6% | 100% / 99.4% | met |
-| Setup at slow corner (maximum RC), both clocks | WNS 0 | +0.416 ns; shift +19.01 ns | +0.388 ns; shift +16.53 ns | met |
+| Setup at slow corner (maximum RC), both clocks | WNS 0 | +0.415 ns; shift +19.01 ns | +0.388 ns; shift +16.53 ns | met |
 | Recovery and removal, functional | met | met | met | met |
-| Hold, functional and shift modes, all corners | met | +0.073 ns (fast, both modes) | +0.059 ns | met |
-| SRAM clock pins early on the tree | early (plan) | 0.74 to 1.03 ns before the register mean | 0.75 to 1.00 ns | met |
+| Hold, functional and shift modes, all corners | met | +0.074 ns (fast, both modes) | +0.059 ns | met |
+| SRAM clock pins early on the tree | early (plan) | 0.65 to 0.96 ns before the register mean (slow) | 0.65 to 0.91 ns | met |
 | Static IR drop | 3% a rail | 0.15% (1.80 mV) at 159.1 mW | 0.16% at 162.1 mW | met |
 | Slew, capacitance and fanout | Liberty and SDC limits | within the limits at every corner | same | met |
-| Clock pin slew at typical | 150 ps | 152.07 ps at one pin of 11,880 | 130.9 ps | **missed** (pending) |
+| Clock pin slew at typical | 150 ps | 132.81 ps | 130.9 ps | met |
 | Routing and antennas | no violation | clean | clean | met |
 | DRC (the kit's main deck) | no marker | none | none | met |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | clean | met |
-| Equivalence, RTL match, structure, power, grid, macros, constraints | pass | pass | pass | met |
-| Crossings | pass | pass with commit becf37e's entry (`--only crossings`) | pass | met |
-| Stage balance (routed), every pipeline register | all stages within 0.8 ns | 0.793 ns (s1 +0.547, s6 +1.340), 11 stages | 0.457 ns over the prefixed stages only | met |
+| Equivalence, RTL match, structure, power, grid, macros, constraints, crossings | pass | pass | pass | met |
+| Stage balance (routed), every pipeline register | all stages within 0.8 ns | 0.794 ns (s1 +0.546, s6 +1.340), 11 stages | 0.457 ns over the prefixed stages only | met |
 | Register fanout after placement | at most 20 loads | 20 | 20 | met |
 | Utilization on the L core area | 54% +- 1 (final) | 53.9% | 54.1% | met |
 | Scan chains | 8 within 10%, shift through every chain | 8 of 1,478 to 1,479 flops, 4 lockup latches, shift simulation clean | 8 of 1,496 to 1,497 flops, 5 lockup latches | met |
 | Size | at most 1.5 x 64,000 logic cells | 63,819 | 63,971 | met |
 | Outline (die area) | 5,080,000 to 5,081,500 um2 | 5,080,774 um2 | same | met |
-| Record of figures | within tolerance of `runs/signoff.csv` | pass against run 021's record | pass | met |
+| Record of figures | within tolerance of `runs/signoff.csv` | pass against run 022's record (`--record`, commit 319c2c8) | pass | met |
 
 The stage figures are from the flow's own report on the final database
 (`6_final_tbs.rpt`, the flow's extraction at maximum RC), read by
-`scripts/checks/stage_balance.py` with release 1.1's stage table. The
-drc group runs the kit's main deck only (`decks.extra_rules = false`, as at a
-release of over 10,000 cells).
+`scripts/checks/stage_balance.py` with release 1.1's stage table. The spread
+of 0.794 ns meets the 0.8 ns target with little to spare. The drc group runs
+the kit's main deck only (`decks.extra_rules = false`, as at a release of
+over 10,000 cells).
 
-Closed: release 1.0; release 1.1's RTL, bench, stage-balance check, layout
-(run 021) and every sign-off group but the two above; the size bar of the
-locked limits (`cells = 64000`), which sign-off's size check allows 1.5 times.
+Closed: release 1.0; release 1.1 (RTL, bench, stage-balance check, layout,
+clock round, sign-off, own checks, hand-off views and read-in, run 022); the
+size bar of the locked limits (`cells = 64000`), which sign-off's size check
+allows 1.5 times; the interface, specification and integration notes on the
+idle-counter tie, clocks after `fab_in_ready`, the late flag, the clock
+ranges, the synchronizer stages outside the chains and the inbound FIFO over
+a servo reset.
 
 Open:
 
-- The clock-pin slew at typical on one pin (152.07 ps against 150), to be
-  mended by an ECO on run 021's routed database that moves the flop to a leaf
-  net, then sign-off again with `--record` and `--release`.
-- Release 1.1 is not cut, since no sign-off run of it has ended in SIGNOFF
-  PASS. `signoff run --record` on run 021's database with the corrected
-  crossings entry (commit becf37e) passed 29 groups and failed only clocks,
-  and wrote release 1.1's rows of `runs/signoff.csv` (commit af809e4). A
-  plain `signoff run signoff/tbs-1.1.toml` of commit af809e4 on the same
-  database then ended `SIGNOFF OPEN tbs-1.1: 30 passed; open: clocks`, the
-  record among the passed groups.
-- The hand-off views of release 1.1 (GDS, LEF, Liberty of both modes at the
-  slow and fast corners, netlist, chains, SPEF, SDC) were built from run 021's
-  final database by its `make signoff`, and the read-in trial passed on them.
-  They are not released, and the integration notes still give release 1.0's
-  figures.
-- CI's own time for the present test command. A clean-clone dry run of
-  `.ci/run` at commit c1b03a1, with every part on cores 8-14 while run 021
-  routed on 0-7, passed in 1921 s.
+- CI's own time for the present test command. CI passed on commit 8ab39ee
+  in 1773 s.
+  A clean-clone dry run of the present commit is in run record 022.
+- No bench run resets the servo side between the header and the payload
+  words of a shape load (see the weaknesses below).
+- Mutant survivors 4 and 6, the same as in release 1.0, are argued
+  equivalent in the verification notes but not proved by a tool.
 
 Known weaknesses, from the runs and not from a failing check:
 
@@ -131,10 +119,13 @@ Known weaknesses, from the runs and not from a failing check:
   words of a shape load. The kept payload words are then dropped as unknown
   by the decoder's payload rule; this follows from reading the decoder.
 - The global-route estimate of short nets is pessimistic, so the stage report
-  at global route reads worse than the routed result (run 021: -0.277 ns at
+  at global route reads worse than the routed result (run 022: -0.277 ns at
   global route, +0.375 ns extracted before the ECO).
 - The routed-database ECO sizes cells and swaps pins but does not buffer,
-  and it does not look at clock-pin slew.
+  and it does not look at clock-pin slew. Release 1.1's clock round moves
+  only the flop that it names, found by run 021's sign-off; a flow change
+  that builds another tree needs the list taken again from sign-off.
+- The stage spread of 0.794 ns leaves 6 ps to the 0.8 ns target.
 - The repair after global routing runs without buffering, because with it
   the repair strung 37 buffers into one path.
 
